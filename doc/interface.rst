@@ -1,0 +1,219 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst          FMUX ports, registers and reset behaviour
+.. ----------------------------------------------------------------------------
+
+=====================
+FMUX interface
+=====================
+
+1 Ports
+=======
+
+The ports are listed below by edge. C is the parameter CHANNELS (4) and
+N the number of scan chains (24).
+
+=================== ===== ======= ======== ===================================================
+Port                Dir   Width   Clock    Function
+=================== ===== ======= ======== ===================================================
+cell_valid          in    1       clk_cell a cell is offered
+cell_ready          out   C       clk_cell channel k can take a cell
+cell_chan           in    2       clk_cell channel of the cell
+cell_type           in    2       clk_cell 0 data, 1 L1, 2 dummy, 3 bias balancing
+cell_first          in    1       clk_cell first cell of a superframe
+cell_data           in    28      clk_cell I 13:0, Q 27:14
+ifft_car_valid      out   1       clk_samp a carrier word is offered
+ifft_car_ready      in    C       clk_samp the IFFT can take a word of channel k
+ifft_car_chan       out   2       clk_samp channel of the word
+ifft_car_data       out   32      clk_samp carrier word
+ifft_smp_valid      in    1       clk_samp a sample is offered
+ifft_smp_ready      out   C       clk_samp channel k can take a sample
+ifft_smp_chan       in    2       clk_samp channel of the sample
+ifft_smp_p1         in    1       clk_samp the sample belongs to a P1 symbol
+ifft_smp_first      in    1       clk_samp first sample of a superframe's first P1
+ifft_smp_data       in    32      clk_samp I 15:0, Q 31:16
+up_valid            out   1       clk_samp one cycle in 12 while running
+up_data             out   32 C    clk_samp channel k in bits 32k+31:32k, I low
+apb_psel            in    1       pclk     APB
+apb_penable         in    1       pclk     APB
+apb_pwrite          in    1       pclk     APB
+apb_paddr           in    12      pclk     APB byte address
+apb_pwdata          in    32      pclk     APB
+apb_prdata          out   32      pclk     APB
+apb_pready          out   1       pclk     APB
+apb_pslverr         out   1       pclk     APB
+sfn_strobe          in    1       none     superframe strobe, asynchronous
+clk_samp            in    1       -        109.714 MHz sample clock
+clk_cell            in    1       -        100 MHz cell clock
+pclk                in    1       -        25 MHz APB clock
+tclk                in    1       -        25 MHz test clock
+rst_samp_n          in    1       -        clk_samp domain reset, active low
+rst_cell_n          in    1       -        clk_cell domain reset, active low
+presetn             in    1       -        pclk domain reset, active low
+test_mode           in    1       static   test mode
+scan_en             in    1       tclk     scan enable
+scan_in             in    N       tclk     chain inputs
+scan_out            out   N       tclk     chain outputs
+=================== ===== ======= ======== ===================================================
+
+The port budgets are the statement of work's: inputs on the west edge
+4.5 ns after clk_cell, north outputs 4.1 ns and inputs 3.6 ns, east outputs
+5.0 ns and APB 16 ns each way. cell_ready must be valid 4.5 ns after
+clk_cell. Test ports are timed on tclk with 10 ns each way.
+
+2 Valid/ready buses
+===================
+
+The west, north carrier and north sample buses use the same rule. A word of
+channel k is transferred in a cycle in which valid and ready[k] are both
+high. Ready is a register output at its source. A source keeps a word that
+was not taken and may offer another channel's word meanwhile. A receiver
+accepts only a word whose ready bit is high, so a channel that is full or
+idle never blocks another.
+
+The block lowers cell_ready[k] while channel k is disabled, while the
+clk_cell domain is in reset and while the channel's cell FIFO is full. It
+lowers ifft_smp_ready[k] while the clk_samp domain is in reset and while the
+channel's sample FIFO is full. A P1 sample does not use FIFO space. The
+block offers a carrier word of channel k only when the ring holds one.
+
+A ring that is full stalls the mapper and then the west port. A ring that is
+empty simply offers nothing.
+
+The east port has no ready. up_valid is high for one cycle in every 12 while
+the scheduler runs, and all channels' samples are valid in that cycle. A
+disabled or out-of-step channel sends 0.
+
+3 SFN strobe
+============
+
+The scheduler acts on the rising edge of sfn_strobe, which must be high for
+at least 2 clk_samp cycles. The outcomes are as follows.
+
+========================================== ==================================================
+Case                                       Outcome
+========================================== ==================================================
+first strobe after all enabled primed      superframe starts, first P1 sample within 12 cycles
+strobe within one cycle of the boundary    absorbed, slot unchanged
+strobe earlier or later than that          strobe error, output stops, every channel realigns
+second strobe soon after the first         as a strobe outside the window
+strobe before priming                      ignored, early-strobe flag set
+no strobe at the boundary                  none, the scheduler keeps its count
+========================================== ==================================================
+
+4 Registers
+===========
+
+The APB slave has no wait states except on TABLE_DATA, CFG_LOAD and ERROR.
+Addresses are byte addresses of 32-bit words. A read of an unmapped address
+returns 0 and a write to one is ignored, both without error.
+
+4.1 Register map
+----------------
+
+============ ============= ==== ===============================================
+Address      Name          Type Fields
+============ ============= ==== ===============================================
+0x000        ID            RO   0x464D5558
+0x004        CTRL          RW   [C-1:0] channel enable
+0x008        SF_PERIOD     RW   [29:0] samples in a superframe
+0x00C        CFG_LOAD      RW   write [0] = 1 loads every shadow; read [0] busy
+0x010        STATUS        RO   see 4.2
+0x014        ERROR         W1C  see 4.3
+0x100+0x40k  CARRIERS      RW   [14:0] K, carriers of a P2 or data symbol
+0x104+0x40k  PILOTS        RW   [4:0] Dx, [12:8] Dy, [19:16] P2_STEP
+0x108+0x40k  SYMBOLS       RW   [4:0] n_p2, [27:16] n_data
+0x10C+0x40k  FRAMES        RW   [7:0] N_T2, [15:8] FEF_INTERVAL
+0x110+0x40k  FRAME_LEN     RW   [21:0] samples of a T2 frame after its P1
+0x114+0x40k  FEF_LEN       RW   [21:0] samples of an FEF part
+0x118+0x40k  AMP_SP_CP     RW   [13:0] A_SP, [29:16] A_CP
+0x11C+0x40k  AMP_P2_P1     RW   [13:0] A_P2, [29:16] A_P1
+0x120+0x40k  BALANCE       RW   [12:0] BB_LIMIT, [31:16] NOISE_GAIN
+0x124+0x40k  TABLE_ADDR    RW   [8:0] table word address
+0x128+0x40k  TABLE_DATA    RW   table word at TABLE_ADDR; TABLE_ADDR then increments
+============ ============= ==== ===============================================
+
+Every RW register resets to 0. CTRL, SF_PERIOD and the channel registers
+from CARRIERS to BALANCE are configuration registers. Software writes them,
+then writes CFG_LOAD. The load copies all of them into their shadows in
+clk_cell and clk_samp by a four-phase handshake for each domain, and
+CFG_LOAD reads busy until both have acknowledged. A write to a
+configuration register while busy is held in the register and goes with the
+next load. Enable bits act at once in the target domains; the other fields
+are latched by the mapper and scheduler at the start of the next
+superframe.
+
+4.2 STATUS
+----------
+
+===== ======================================================
+Bits  Meaning
+===== ======================================================
+0     clk_cell domain in reset
+1     clk_samp domain in reset
+3:2   scheduler: 0 idle, 1 waiting for strobe, 2 running
+7:4   channel primed
+11:8  mapper running (past its first superframe start)
+12    configuration load busy
+===== ======================================================
+
+4.3 ERROR
+---------
+
+Each bit is set by its event in its own domain and cleared by writing 1.
+The write completes once the cleared value is visible to reads.
+
+===== ========== ==================================================
+Bits  Domain     Event
+===== ========== ==================================================
+0     clk_samp   strobe outside the window while running
+1     clk_samp   strobe before every enabled channel was primed
+2     pclk       configuration load abandoned by a reset
+7:4   clk_samp   channel underflow (FIFO empty or P1 late)
+11:8  clk_samp   channel sample alignment
+15:12 clk_cell   channel cell alignment
+===== ========== ==================================================
+
+4.4 Table access
+----------------
+
+A TABLE_DATA access is carried to clk_cell by a four-phase handshake and
+holds apb_pready low until it is done. It takes port A in the first free
+cycle, ahead of the mapper, which waits one cycle. Tables should be written
+while the channel is disabled. A write while the channel runs is performed,
+and the mapper sees the old or the new word depending on the order, which is
+free. TABLE_ADDR increments after every TABLE_DATA access and wraps from
+511 to 0.
+
+An access to TABLE_DATA, or a write to CFG_LOAD, while STATUS shows a
+target domain in reset ends at once with apb_pslverr and changes nothing.
+
+5 Resets
+========
+
+Each reset must be held low for at least 500 ns with all clocks running.
+What a reset of one domain alone does is listed below.
+
+=========== ===================================================================
+Reset       Effect
+=========== ===================================================================
+rst_cell_n  Cell FIFOs, mappers and bias sums clear, cell_ready goes low. The
+            rings clear in both domains and the carrier bus offers nothing
+            new. The mappers wait for the next superframe's first cell.
+            Table contents are kept. The ring reset also puts each channel
+            out of step in the scheduler: it sends 0, discards samples up
+            to the next superframe's first P1, primes again and rejoins at
+            the next superframe boundary. The other domains run on.
+rst_samp_n  Sample FIFOs, P1 buffers' state, scheduler and noise LFSRs clear,
+            up_valid goes low and ifft_smp_ready goes low. The rings clear
+            in both domains, so the mappers restart at the next superframe.
+            Shadows in clk_samp return to 0.
+presetn     Registers return to their reset values and pending requests are
+            dropped. The shadows keep their values, so the channels run on.
+            apb_pready is high and apb_pslverr low during reset.
+=========== ===================================================================
+
+In every case the first access after a reset ends is served normally. A
+handshake that a reset cuts never completes a transfer afterwards: the
+request flop resets to no request, and the data registers of a handshake
+are not reset, so a request already seen by the other side carries intact
+data.

@@ -1,0 +1,538 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst      FMUX block specification
+.. ----------------------------------------------------------------------------
+
+===================================
+FMUX frame and FEF multiplexer
+===================================
+
+1 Design
+========
+
+The FMUX is the frame and FEF multiplexer of a four-channel DVB-T2 exciter
+for SFN transmitters. It is one flat block, top module ``fmux``, in IHP
+SG13G2. Each channel carries one T2 signal at 64/7 Msample/s. Cells arrive
+from the frame builder on the west edge and are mapped onto OFDM carriers
+with their pilots. The carriers leave for the IFFT on the north edge, the
+IFFT returns time samples on the same edge, and the finished signal leaves
+for the upconverter on the east edge. Every channel delivers one complex
+sample every 12 clk_samp cycles, and all channels deliver on the same cycle.
+
+The channel count is the top parameter ``CHANNELS`` (3 or 4). The value in
+force is 4 (section 11).
+
+Each channel owns two SRAM macros. The symbol buffer (two-port, 1024 x 32)
+holds the carrier ring that joins the clk_cell and clk_samp domains, and the
+channel's tables. The P1 buffer (single-port, 1024 x 32) holds the main part
+of the P1 symbol.
+
+Ports and registers are specified in the FMUX interface document. This
+document specifies the function, the clocking, the floorplan and the main
+sizes.
+
+2 Units
+=======
+
+The units are listed below in data-flow order.
+
+============== ==================== ========= =======================================================
+Unit           Module               Clock     Function
+============== ==================== ========= =======================================================
+Cell input     fmux_cell_in         clk_cell  West register slice, ready per channel, 4-word FIFO per channel
+Bias balancer  fmux_bias_bal        clk_cell  24-bit saturating L1 sums, bias-balancing cell values
+Carrier mapper fmux_carrier_map     clk_cell  Pilots, P1 carriers, cell placement, ring writes
+Symbol buffer  fmux_sym_buf         both      Two-port SRAM, carrier ring, Gray pointers, table port
+Carrier output fmux_car_out         clk_samp  Ring reads in turn, north carrier bus
+Sample input   fmux_smp_in          clk_samp  North sample bus, 8-word FIFO per channel, P1 writes
+P1 builder     fmux_p1_build        clk_samp  P1 buffer, prefix and postfix with the f_SH shift
+Noise filler   fmux_noise           clk_samp  Two LFSRs, Box-Muller tables, gain
+Scheduler      fmux_sched           clk_samp  SFN strobe, superframe timing, east port
+Registers      fmux_regs            pclk      APB slave, shadows, table access, status
+Clock control  fmux_occ             fast      On-chip clock controller, one for each fast domain
+============== ==================== ========= =======================================================
+
+SRAMs, clock gates, clock muxes and synchronizers sit behind the wrappers
+``fmux_sram_2p``, ``fmux_sram_1p``, ``fmux_clock_gate``, ``fmux_clock_mux``,
+``fmux_sync`` and ``fmux_reset_sync``.
+
+3 Number formats
+================
+
+The formats below are used throughout. Values are two's complement.
+
+============== ===================================== ==================
+Item           Layout                                Scale
+============== ===================================== ==================
+Cell           I in bits 13:0, Q in bits 27:14       1.0 = 2048
+Carrier word   I 14:0, Q 29:15, marker 31:30         1.0 = 2048
+IFFT sample    I 15:0, Q 31:16                       as the IFFT gives
+East sample    I 15:0, Q 31:16                       as the IFFT gives
+============== ===================================== ==================
+
+The carrier word's 15-bit fields hold +/-8.0, which covers every boosted
+pilot of the T2 standard. A cell is sign-extended into a carrier word.
+
+The carrier marker is coded as follows.
+
+====== ===================================================================
+Marker Meaning
+====== ===================================================================
+0      any other carrier
+1      first carrier of a P2 or data symbol
+2      first carrier of a P1 symbol
+3      first carrier of the P1 symbol of the first T2 frame of a superframe
+====== ===================================================================
+
+The IFFT neighbour passes the P1 information back with each sample
+(``ifft_smp_p1`` on every P1 sample, ``ifft_smp_first`` on the first sample
+of a marker-3 P1 symbol).
+
+4 Carrier mapper
+================
+
+4.1 Frame structure
+-------------------
+
+A superframe holds N_T2 T2 frames. The mapper emits for each T2 frame one
+P1 symbol, then n_p2 P2 symbols, then n_data data symbols. The symbol index
+l counts from 0 at the first P2 symbol. Frame closing symbols, tone
+reservation and MISO are not supported.
+
+The first cell of every superframe arrives with ``cell_first`` high. After
+reset, after enable and after any ring reset the mapper discards the
+channel's cells until a cell with ``cell_first`` high is at the head of its
+FIFO. It then emits the P1 symbol of frame 0 (marker 3) and goes on. While
+running it expects ``cell_first`` exactly on the first cell of the first P2
+symbol of frame 0. A cell with ``cell_first`` high anywhere else, or a first
+cell without it, sets the channel's cell alignment error. The mapper then
+abandons the current symbol and restarts as after a reset, so the cell with
+``cell_first`` high, if it is one, starts the new superframe.
+
+The configuration shadows of a channel are latched by the mapper when it
+starts a superframe, so a change while running takes effect at the next
+superframe.
+
+4.2 P1 symbol
+-------------
+
+A P1 symbol has 853 carriers, k = 0 to 852. The 384 active carriers lie at
+positions p(0) = g(0) and p(i) = p(i-1) + g(i), where g(i) is entry i of the
+P1 gap table (section 6). All other carriers are 0.
+
+The modulation sequence is the 384 bits S1, S2, S1, where S1 is the 64-bit
+pattern and S2 the 256-bit pattern in the tables, sent from bit 0 upwards.
+Differential encoding gives d(i) = d(i-1) xor s(i), with d(-1) = 1. The
+scrambled bit is c(i) = d(i) xor q(i), where q is a PRBS of generator
+1 + x^14 + x^15. Its 15-bit register r starts at 100111001000000 (r14 on the
+left); each step gives q = r14 xor r13, and r becomes {r13..r0, q}.
+
+Carrier p(i) is I = +A_P1 for c(i) = 0 and I = -A_P1 for c(i) = 1, with
+Q = 0.
+
+4.3 P2 and data symbols
+-----------------------
+
+A P2 or data symbol has K carriers, k = 0 to K-1, where K is the channel's
+CARRIERS field. Each carrier is classified by the first rule that applies.
+
+====== ===================================================== ===========
+Rule   Condition                                             Amplitude
+====== ===================================================== ===========
+Edge   k = 0 or k = K-1                                      A_P2 in P2 symbols, A_SP in data symbols
+P2     P2 symbol and k mod P2_STEP = 0                       A_P2
+CP     k is in the continual-pilot list                      A_CP
+SP     data symbol and k mod (Dx*Dy) = Dx*(l mod Dy)         A_SP
+Cell   otherwise                                             the next cell
+====== ===================================================== ===========
+
+A pilot is I = +A for b = 0 and I = -A for b = 1, with Q = 0, where
+b = w(k) xor pn(l). w(k) is the reference sequence of generator
+1 + x^2 + x^11: its 11-bit register starts at all ones at carrier 0 of every
+symbol, w(k) is its bit 10, and each carrier shifts in bit 10 xor bit 1
+(the register becomes {bits 9..0, bit 10 xor bit 1}). The register steps on
+every carrier, pilot or not. pn(l) is chip l of the PN table.
+
+4.4 Cells and bias balancing
+----------------------------
+
+Cell carriers take the channel's cells in order. Types 0 (data), 1 (L1) and
+2 (dummy) are placed as they are. A type-3 cell is a bias-balancing cell:
+its data is ignored and its value is computed.
+
+The bias balancer keeps two 24-bit sums, S_I and S_Q, cleared at the start
+of every symbol. Each type-1 cell is added to them. Each type-3 cell gets
+the value v = clamp(-S, -BB_LIMIT, +BB_LIMIT) for each component, and v is
+added to S. Every addition saturates at -2^23 and 2^23 - 1. The sums take
+one cell per clk_cell cycle, back to back.
+
+4.5 Ring writes
+---------------
+
+The mapper writes at most one carrier word per cycle into the channel's
+ring. It stalls while the ring is full, while its cell FIFO is empty and a
+cell is needed, and while it reads a table word.
+
+5 Symbol buffer
+===============
+
+Words 0 to 511 of the two-port SRAM are the carrier ring, words 512 to 1023
+the tables. Port A runs on clk_cell and serves carrier writes, the mapper's
+table reads and APB table access, with APB first. Port B runs on clk_samp and
+only reads the ring.
+
+The ring is an asynchronous FIFO of 512 words with 10-bit Gray pointers,
+each passed to the other domain by a two-flop synchronizer. A word is read
+only after the write pointer that covers it has passed the synchronizer.
+
+Every SRAM read is captured by its register two cycles after it is issued,
+and no port is read in two consecutive cycles. The access time at the slow
+corner is about 7.4 ns of the 9.11 ns period, so a one-cycle capture would
+leave too little margin after OCV and uncertainty.
+
+The ring is reset as one unit. Either rst_cell_n or rst_samp_n, synchronized
+into the other domain, clears both pointers, and each side stays in reset
+until both resets have ended. The mapper then waits for the next superframe
+(section 4.1).
+
+6 Tables
+========
+
+The table words are words 512 to 1023 of the symbol buffer, addressed 0 to
+511 over APB. Software writes them from the T2 standard while the channel
+is stopped.
+
+====== ======== ===========================================================
+Words  Entries  Content
+====== ======== ===========================================================
+0-95   384      P1 carrier gaps, four 8-bit gaps a word, entry 4w+b in byte b
+96-97  64       S1 pattern, bit i in word 96 + i/32, bit i mod 32
+98-105 256      S2 pattern, bit i in word 98 + i/32, bit i mod 32
+106-191 2752    PN chips, chip l in word 106 + l/32, bit l mod 32
+192-511 640     continual-pilot gaps, two 16-bit gaps a word, entry 2w+h in half h
+====== ======== ===========================================================
+
+The continual-pilot list is c(0) = h(0), c(j) = c(j-1) + h(j), and ends at
+the first gap of 0. Up to 640 positions fit, which holds the continual
+pilots of every FFT size and pilot pattern of the standard. The PN table
+holds 2752 chips, more than the standard's 2624.
+
+7 Sample path
+=============
+
+7.1 Sample input
+----------------
+
+Each channel has an 8-word sample FIFO. A P1 sample (``ifft_smp_p1``) does
+not enter the FIFO: it is written to the P1 buffer at the next address,
+from 0 to 1023. A sample with ``ifft_smp_first`` restarts that address
+at 0.
+
+A channel that is out of step (after reset, after enable, after a ring
+reset, or after an alignment error or a strobe error) sends 0, and accepts
+and discards its samples until a sample with ``ifft_smp_first`` arrives,
+which starts the superframe. It is primed again once that P1 symbol is
+complete and its FIFO is full, and rejoins at the next superframe boundary.
+While the scheduler is idle, every channel starts at the first strobe
+instead (section 8.2).
+
+7.2 P1 builder
+--------------
+
+The P1 symbol leaves as 2048 samples n = 0 to 2047 from its main part
+A(0..1023):
+
+============ =================================== ==================
+Samples      Value                               Part
+============ =================================== ==================
+0 - 541      A(n) rotated by phase n             prefix (C)
+542 - 1565   A(n - 542)                          main part (A)
+1566 - 2047  A(n - 1024) rotated by phase n-1024 postfix (B)
+============ =================================== ==================
+
+The rotation by phase p multiplies by exp(j*2*pi*p/1024), the f_SH shift of
+the standard. With c = round(32767 cos(2 pi p/1024)) and
+s = round(32767 sin(2 pi p/1024)),
+
+    I' = sat16((I c - Q s + 2^14) >> 15)
+    Q' = sat16((I s + Q c + 2^14) >> 15)
+
+where >> is an arithmetic shift. A prefix or postfix sample is read only
+after A(n) has been written. For the first superframe the whole main part
+is present before the strobe. Later P1 symbols stream in behind the frame
+body at the bus rate.
+
+7.3 Noise filler
+----------------
+
+The noise filler follows the Box-Muller method of FPGA Laboratory II (LED
+Snow), section 1.3, with the two 512-entry tables of its section 1.4:
+
+    LN(i)   = floor(64 sqrt(-2 ln((i + 0.5)/512)))
+    SINE(i) = floor(128 sin(2 pi (i + 0.5)/512)), 9-bit two's complement
+
+The tables truncate toward minus infinity, as Table 1 of that document
+does (LN(1) = 218, SINE(510) = -3, coded 509).
+
+Each channel has two independent maximal-length LFSRs.
+
+====== ====== ==================== ==================================
+LFSR   Length Polynomial           Seed of channel k
+====== ====== ==================== ==================================
+U      31     x^31 + x^28 + 1      31'h2AAAAAAA xor k
+V      23     x^23 + x^18 + 1      23'h5A5A5A xor (k << 8)
+====== ====== ==================== ==================================
+
+A step of U shifts in U[30] xor U[27] at bit 0; a step of V shifts in
+V[22] xor V[17]. For each noise sample both registers take 9 steps, then
+u = U[8:0] and v = V[8:0], so successive values share no bits. The pair is
+
+    n1 = LN(u) * SINE((v + 128) mod 512)     (cosine)
+    n2 = LN(u) * SINE(v)
+    I  = (n1 * NOISE_GAIN) >> 16,  Q = (n2 * NOISE_GAIN) >> 16
+
+The registers step only when a noise sample is produced, and return to
+their seeds on rst_samp_n.
+
+8 Scheduler
+===========
+
+8.1 Superframe schedule
+-----------------------
+
+A channel's superframe is N_T2 T2 frames of 2048 + FRAME_LEN samples each
+(the P1 symbol, then the frame body from the sample FIFO). After frame f,
+where (f + 1) is a multiple of FEF_INTERVAL (not 0), an FEF part of FEF_LEN
+noise samples follows. The global superframe lasts SF_PERIOD samples. Every
+channel restarts at frame 0 at each superframe boundary. A channel whose own
+schedule is shorter sends noise until the boundary; one whose schedule is
+longer is cut there and sets its alignment error.
+
+A body sample that is due while the FIFO is empty is sent as 0 and sets the
+channel's underflow error. A P1 sample that is due before it is written is
+sent as 0 and sets the same flag. At the start of every P1 symbol the
+P1 buffer must hold a P1 whose first sample carried ``ifft_smp_first``
+exactly when the frame is frame 0. If not, the channel sets its alignment
+error, sends noise until the next boundary and goes out of step
+(section 7.1).
+
+A channel's configuration is latched at each superframe boundary.
+
+8.2 Start and SFN strobe
+------------------------
+
+The east port is idle (``up_valid`` low) until the first superframe starts.
+A channel is primed when its P1 buffer holds a complete marker-3 P1 symbol
+and its sample FIFO is full. The first strobe after every enabled channel is
+primed starts the superframe and sets the phase of the 12-cycle slot. The
+first P1 sample leaves 6 clk_samp cycles or less after the strobe's rising
+edge at the pin (two synchronizer stages and up to one cycle of phase, edge
+detection, source selection and the output register). The limit is 12.
+
+Later strobes are expected at the superframe boundary, SF_PERIOD x 12
+cycles after the first. A strobe detected within one cycle of that time is
+absorbed and does not move the slot. A strobe outside that window sets the
+strobe error, stops the output and puts every channel out of step. The
+scheduler then primes again and starts from the next strobe, at least 12
+cycles after the last sample. An error can therefore lengthen an interval
+between samples but never shorten it. A strobe before every enabled channel
+is primed is ignored and sets the early-strobe flag. A missing strobe is
+not an error: the scheduler keeps its own count.
+
+The strobe must be high for at least 2 clk_samp cycles.
+
+9 Clocks, modes and test
+========================
+
+9.1 Clocks
+----------
+
+========== ============ ===================================================
+Clock      Period       Use
+========== ============ ===================================================
+clk_samp   9.1146 ns    sample path, ring read ports, P1 buffers, north and east ports
+clk_cell   10.0 ns      cell path, ring write ports, west port
+pclk       40 ns        APB registers
+tclk       40 ns        scan shift, and capture of the pclk domain
+========== ============ ===================================================
+
+The three functional clocks are asynchronous to one another.
+
+9.2 Modes
+---------
+
+========= ========= ======= ==================================================
+Mode      test_mode scan_en Clocks at the flops
+========= ========= ======= ==================================================
+func      0         0       clk_samp, clk_cell, pclk
+shift     1         1       tclk everywhere
+capture   1         0       two clk_samp or two clk_cell pulses, or one tclk pulse in the pclk domain
+========= ========= ======= ==================================================
+
+9.3 Clock controllers
+---------------------
+
+Each fast domain has a clock controller with a capture-enable flop that is
+loaded by scan. The pclk domain has a simpler test gate with its own
+capture-enable flop. A pattern sets exactly one of the three.
+
+After scan_en falls, the selected controller synchronizes it into its
+domain, switches its clock mux from tclk to the functional clock while both
+are low, counts two functional cycles and opens a latch-based clock gate for
+exactly those two. It switches back to tclk only after both pulses and after
+its synchronizer sees scan_en high again. A controller that is not selected
+passes no clock in capture. The pclk test gate passes one tclk pulse in
+capture when its flop is set.
+
+The tester must keep these times, which cover the synchronizer, both pulses
+and the mux switch at the slower fast clock (10 ns):
+
+=========================================== ==========
+Interval                                    Minimum
+=========================================== ==========
+tclk low before and after scan_en falls     40 ns
+scan_en low                                 120 ns
+tclk low after scan_en rises                80 ns
+=========================================== ==========
+
+The controller's own flops run ahead of its gate on a branch of the raw
+clock, delayed to the domain's mean insertion.
+
+9.4 Channel clock gates
+-----------------------
+
+Each channel has a clock gate in each fast domain, closed while the channel
+is disabled. In clk_cell it covers the bias balancer and the mapper; in
+clk_samp the P1 builder's rotator and the noise filler. Port A, the table
+handshake, the ring pointers and the enable shadows stay on ungated clocks,
+so tables can be loaded while the channel is stopped. The gates' test enable
+is scan_en.
+
+9.5 Resets
+----------
+
+rst_samp_n, rst_cell_n and presetn each reset one functional domain. Each
+passes a two-flop synchronizer in its domain that synchronizes both
+assertion and release, so flops that drive an SRAM or feed running logic
+never change between clock edges. The clocks must run during reset. In
+test_mode the synchronizers are bypassed and the pins drive the resets.
+
+Each reset must be held low for at least 500 ns. That covers 12 pclk
+cycles, enough for the APB side to see the in-reset status and abandon a
+handshake before the reset ends, and at least 50 cycles of each fast clock.
+What each reset alone does is given in the FMUX interface document.
+
+presetn clears the request of each handshake but not its address and data
+registers. After presetn the APB side starts no new handshake until the old
+request has drained (4 pclk cycles).
+
+9.6 Scan
+--------
+
+Scan uses mux-D flops (sg13g2_sdfrbpq_1). There are 24 chains of at most
+300 flops. Chains never mix clock domains and need no lockup latch. No chain
+ends on a synchronizer's first stage. scan_in and scan_out stand in the RTL,
+with the outputs tied low until the flow stitches the chains.
+
+10 Clock-domain crossings
+=========================
+
+============================ ============ ================= ==========================================
+From                         To           Signal            Scheme
+============================ ============ ================= ==========================================
+pclk                         fast         configuration     held registers, four-phase handshake
+pclk                         clk_cell     table access      four-phase handshake, data held
+clk_cell                     clk_samp     ring write ptr    Gray code, two-flop synchronizer
+clk_samp                     clk_cell     ring read ptr     Gray code, two-flop synchronizer
+fast                         pclk         status flags      two-flop synchronizer per flag
+pclk                         fast         flag clear        four-phase handshake, mask held
+fast                         pclk         in-reset status   two-flop synchronizer
+rst_cell_n, rst_samp_n       other fast   ring reset        reset synchronizer
+sfn_strobe                   clk_samp     strobe            two-flop synchronizer
+reset pins                   own domain   reset             reset synchronizer
+scan_en                      fast         controller start  two-flop synchronizer in each controller
+============================ ============ ================= ==========================================
+
+Every handshake is four-phase, so its reset value means that no request is
+pending and a reset of either side never causes a transfer.
+
+11 Sizes and budgets
+====================
+
+11.1 Rates
+----------
+
+The worst rates come from the 32K extended-carrier mode, with 27,841
+carriers in a 32,768-sample symbol, which is at most 7.77 M carriers/s per
+channel.
+
+============================= ============ ============
+Path                          Need         Capacity
+============================= ============ ============
+Cell input, all channels      31.1 M/s     100 M/s
+Mapper writes, per channel    7.77 M/s     100 M/s
+Ring reads, per channel       7.77 M/s     54.9 M/s
+North carrier bus             31.1 M/s     109.7 M/s
+North sample bus              36.6 M/s     109.7 M/s
+East port, per channel        9.143 M/s    one in 12 cycles
+============================= ============ ============
+
+11.2 Timing budgets
+-------------------
+
+The budgets at the slow corner with 5% OCV and 0.3 ns setup uncertainty are
+listed below.
+
+===================== ============================================ ===================
+Path                  Budget                                       Consequence
+===================== ============================================ ===================
+East output           9.1146 - 0.3 - 5.0 = 3.81 ns                 flop at the east edge
+North output          9.1146 - 0.3 - 4.1 = 4.71 ns                 flop near the pins
+North input           9.1146 - 0.3 - 3.6 = 5.21 ns                 flop near the pins
+West input            10.0 - 0.3 - 4.5 = 5.2 ns                    flop near the pins
+APB                   40 - 0.3 - 16 = 23.7 ns                      none
+SRAM read             2 x 9.1146 - 0.3 - 1.05 x 7.4 = 10.2 ns      two-cycle capture
+Bias sum              24-bit add and saturate in 10 ns             single stage
+===================== ============================================ ===================
+
+11.3 Clock insertion
+--------------------
+
+The farthest clk_samp sinks, the northeast P1 buffers, lie about 4.2 mm
+(Manhattan) from the southwest corner. The estimate is 0.1 ns for the input
+buffer, 0.35 ns for the controller's mux and gate, 1.0 ns for a repeated
+trunk on TopMetal1 and Metal5, and 0.7 ns for four leaf levels at a fanout
+of 8, about 2.2 ns against the limit of 3.5 ns. Skew within each fast domain
+must stay within 0.6 ns.
+
+11.4 Outline
+------------
+
+The eight macros cover 1.617 mm2. At 31,000 cells of about 20 um2 the
+standard cells cover about 0.62 mm2, and at 52% utilization the core is
+about 4.3 mm2. The die is a 4:3 rectangle and the core keeps the same ratio,
+with margins of 40 um east and west and 30 um north and south. A macro row
+is 2 x 685 + 2 x 417 + 3 x 40 = 2,324 um, plus two 40 um halos, so the core
+must be at least 2,404 um wide. The outline is fixed from the synthesized
+area (section 12).
+
+12 Floorplan
+============
+
+Data flows from the west edge through the symbol buffers to the north edge,
+and from the north edge through the P1 buffers and the scheduler to the
+east edge. The clocks enter at the southwest corner.
+
+* The macros fill the north of the core in two rows, symbol buffers in the
+  west and P1 buffers in the east, each in channel order.
+* The top row is flipped (FS), so its pins face an 80 um channel along the
+  north edge where the north port registers sit. The second row is
+  unflipped (N), with its pins toward the logic below.
+* clk_cell logic lies in the west, clk_samp logic in the centre and east,
+  the APB registers at the south centre, and the controllers, clock muxes
+  and reset synchronizers at the southwest corner.
+* Pins: ifft_car_* above the symbol buffers, ifft_smp_* above the P1
+  buffers, up_* on the east edge in channel order, cell_* on the west edge,
+  APB at the south centre, scan ports along the south edge.
+* Macros have 40 um halos, and the channels between them soft blockages.
+  The grid has Metal1 rails, Metal5 straps over the macros, TopMetal1
+  straps upright and TopMetal2 straps across as chip power.
