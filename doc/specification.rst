@@ -124,10 +124,12 @@ pattern and S2 the 256-bit pattern in the tables, sent from bit 0 upwards.
 Differential encoding gives d(i) = d(i-1) xor s(i), with d(-1) = 1. The
 scrambled bit is c(i) = d(i) xor q(i), where q is a PRBS of generator
 1 + x^14 + x^15. Its 15-bit register r starts at 100111001000000 (r14 on the
-left); each step gives q = r14 xor r13, and r becomes {r13..r0, q}.
+left); each step gives q = r14 xor r13, and r becomes {r13..r0, q}, so q(0)
+comes from the start value. The encoder and the PRBS restart for every P1
+symbol.
 
 Carrier p(i) is I = +A_P1 for c(i) = 0 and I = -A_P1 for c(i) = 1, with
-Q = 0.
+Q = 0. The marker (2, or 3 in frame 0) goes on carrier 0 whatever its value.
 
 4.3 P2 and data symbols
 -----------------------
@@ -148,9 +150,14 @@ Cell   otherwise                                             the next cell
 A pilot is I = +A for b = 0 and I = -A for b = 1, with Q = 0, where
 b = w(k) xor pn(l). w(k) is the reference sequence of generator
 1 + x^2 + x^11: its 11-bit register starts at all ones at carrier 0 of every
-symbol, w(k) is its bit 10, and each carrier shifts in bit 10 xor bit 1
-(the register becomes {bits 9..0, bit 10 xor bit 1}). The register steps on
-every carrier, pilot or not. pn(l) is chip l of the PN table.
+symbol, w(k) is its bit 10 before the step for carrier k (so w(0) = 1), and
+each carrier shifts in bit 10 xor bit 1 (the register becomes
+{bits 9..0, bit 10 xor bit 1}). The register steps on every carrier, pilot
+or not. pn(l) is chip l of the PN table, and l restarts at 0 in every T2
+frame. n_data may be 0.
+
+The continual-pilot rule applies in P2 symbols too, after the edge and P2
+rules. A continual-pilot position at or beyond K never matches.
 
 4.4 Cells and bias balancing
 ----------------------------
@@ -160,9 +167,9 @@ Cell carriers take the channel's cells in order. Types 0 (data), 1 (L1) and
 its data is ignored and its value is computed.
 
 The bias balancer keeps two 24-bit sums, S_I and S_Q, cleared at the start
-of every symbol. Each type-1 cell is added to them. Each type-3 cell gets
-the value v = clamp(-S, -BB_LIMIT, +BB_LIMIT) for each component, and v is
-added to S. Every addition saturates at -2^23 and 2^23 - 1. The sums take
+of every P2 and data symbol. Each type-1 cell is added to them. Each
+type-3 cell gets the value v = clamp(-S, -BB_LIMIT, +BB_LIMIT) for each
+component, and v is added to S. Both types may occur in any symbol. Every addition saturates at -2^23 and 2^23 - 1. The sums take
 one cell per clk_cell cycle, back to back.
 
 4.5 Ring writes
@@ -290,8 +297,10 @@ u = U[8:0] and v = V[8:0], so successive values share no bits. The pair is
     n2 = LN(u) * SINE(v)
     I  = (n1 * NOISE_GAIN) >> 16,  Q = (n2 * NOISE_GAIN) >> 16
 
-The registers step only when a noise sample is produced, and return to
-their seeds on rst_samp_n.
+The first noise sample uses the state after 9 steps from the seed. The
+registers step only when a noise sample is produced (FEF parts, fill and the
+noise of a failed channel), run on across superframes, do not step for a
+disabled or out-of-step channel, and return to their seeds on rst_samp_n.
 
 8 Scheduler
 ===========
@@ -310,8 +319,8 @@ longer is cut there and sets its alignment error.
 A body sample that is due while the FIFO is empty is sent as 0 and sets the
 channel's underflow error. A P1 sample that is due before it is written is
 sent as 0 and sets the same flag. At the start of every P1 symbol the
-P1 buffer must hold a P1 whose first sample carried ``ifft_smp_first``
-exactly when the frame is frame 0. If not, the channel sets its alignment
+P1 buffer must hold a P1 that has not been sent before and whose first
+sample carried ``ifft_smp_first`` exactly when the frame is frame 0. If not, the channel sets its alignment
 error, sends noise until the next boundary and goes out of step
 (section 7.1).
 
