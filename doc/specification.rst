@@ -400,8 +400,14 @@ Interval                                    Minimum
 =========================================== ==========
 tclk low before and after scan_en falls     40 ns
 scan_en low                                 120 ns
+tclk low before scan_en rises               60 ns
 tclk low after scan_en rises                80 ns
 =========================================== ==========
+
+The pclk domain's capture pulse lies inside the scan_en low window, within
+those margins. Both functional clocks must run throughout test mode,
+because each controller switches and opens its gate on its functional
+clock's edges.
 
 The controller's own flops run ahead of its gate on a branch of the raw
 clock, delayed to the domain's mean insertion.
