@@ -259,9 +259,11 @@ module fmux #(
             wire        tbl_rd_valid;
             wire [31:0] tbl_rd_data;
 
+            // The gate stays open during reset, so that the gated flops see
+            // clock edges while their synchronous reset is asserted.
             fmux_clock_gate u_mapper_gate (
                 .clk_in      (cell_clk),
-                .enable      (mapper_busy),
+                .enable      (mapper_busy | ~cell_rst_n),
                 .test_enable (scan_en),
                 .clk_out     (mapper_clk)
             );
@@ -340,7 +342,7 @@ module fmux #(
         for (ch = 0; ch < CHANNELS; ch = ch + 1) begin : g_samp_gate
             fmux_clock_gate u_samp_gate (
                 .clk_in      (samp_clk),
-                .enable      (samp_enable[ch]),
+                .enable      (samp_enable[ch] | ~samp_rst_n),
                 .test_enable (scan_en),
                 .clk_out     (samp_channel_clk[ch])
             );
