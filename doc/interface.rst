@@ -134,11 +134,14 @@ Address      Name          Type Fields
 
 Every RW register resets to 0. CTRL, SF_PERIOD and the channel registers
 from CARRIERS to BALANCE are configuration registers. Software writes them,
-then writes CFG_LOAD. The load copies all of them into their shadows in
-clk_cell and clk_samp by a four-phase handshake for each domain, and
-CFG_LOAD reads busy until both have acknowledged. A write to a
-configuration register while busy is held in the register and goes with the
-next load. Enable bits act at once in the target domains; the other fields
+then writes CFG_LOAD. The load copies them into holding registers and from
+there into their shadows in clk_cell and clk_samp, by a four-phase
+handshake for each domain, and CFG_LOAD reads busy until both handshakes are
+idle again. The write to CFG_LOAD completes at once unless a load is still
+busy, in which case it waits for it. A write to a configuration register
+while busy changes the register and goes with the next load. A load cut by a
+reset of a fast domain sets ERROR bit 2, and the other domain still loads.
+Addresses whose two low bits are not 0 are unmapped. Enable bits act at once in the target domains; the other fields
 are latched by the mapper and scheduler at the start of the next
 superframe.
 
@@ -186,6 +189,9 @@ free. TABLE_ADDR increments after every TABLE_DATA access and wraps from
 
 An access to TABLE_DATA, or a write to CFG_LOAD, while STATUS shows a
 target domain in reset ends at once with apb_pslverr and changes nothing.
+STATUS shows a fast domain in reset for about two fast and three pclk cycles
+after its reset ends, so the first access after a reset is one made after
+STATUS has cleared.
 
 5 Resets
 ========
