@@ -47,16 +47,28 @@ module fmux_samp_path #(
     wire [CHANNELS-1:0]    fifo_pop;
     wire [CHANNELS-1:0]    realign;
     wire [CHANNELS-1:0]    discarding;
-    wire [32*CHANNELS-1:0] p1_sample;
-    wire [CHANNELS-1:0]    p1_missing;
     wire [CHANNELS-1:0]    p1_next_begun;
     wire [CHANNELS-1:0]    p1_next_first;
     wire [CHANNELS-1:0]    p1_next_complete;
     wire [CHANNELS-1:0]    p1_prepare;
     wire [CHANNELS-1:0]    p1_prepare_start;
-    wire [32*CHANNELS-1:0] noise_sample;
     wire [CHANNELS-1:0]    noise_prepare;
     wire [16*CHANNELS-1:0] noise_gain;
+    wire [3:0]             slot;
+    wire                   start;
+    wire [CHANNELS-1:0]    plan_replay;
+    wire [CHANNELS-1:0]    plan_noise;
+    wire [CHANNELS-1:0]    plan_ahead;
+    wire [CHANNELS-1:0]    request;
+    wire [32*CHANNELS-1:0] p1_word;
+    wire [10*CHANNELS-1:0] p1_phase;
+    wire [CHANNELS-1:0]    p1_rotate;
+    wire [CHANNELS-1:0]    p1_available;
+    wire [9*CHANNELS-1:0]  noise_u;
+    wire [9*CHANNELS-1:0]  noise_v;
+    wire [16*CHANNELS-1:0] noise_sample_gain;
+    wire [32*CHANNELS-1:0] sample;
+    wire [CHANNELS-1:0]    sample_missing;
 
     fmux_smp_in #(
         .CHANNELS (CHANNELS)
@@ -81,40 +93,88 @@ module fmux_samp_path #(
         .discarding     (discarding)
     );
 
+    // -------------------------------------------------------------------------
+    // Channels
+    // -------------------------------------------------------------------------
+
     genvar k;
 
     generate
         for (k = 0; k < CHANNELS; k = k + 1) begin : channel
 
+            // Requests lie three slots apart from slot 3, just after the plan,
+            // so the shared arithmetic serves one channel at a time and every
+            // result is written after the load of the sample before it.
+            localparam [3:0] REQUEST_SLOT = (3 * k + 3) % 12;
+
+            assign request[k] = (slot == REQUEST_SLOT) & enable[k] & (plan_replay[k] | plan_noise[k]);
+
             fmux_p1_build u_p1_build (
-                .clk            (clk),
-                .rotator_clk    (channel_clk[k]),
-                .rst_n          (rst_n),
-                .write          (p1_write[k]),
-                .write_first    (p1_first),
-                .write_data     (p1_data),
-                .hold           (p1_hold[k]),
-                .prepare        (p1_prepare[k]),
-                .prepare_start  (p1_prepare_start[k]),
-                .sample         (p1_sample[32*k +: 32]),
-                .sample_missing (p1_missing[k]),
-                .next_begun     (p1_next_begun[k]),
-                .next_first     (p1_next_first[k]),
-                .next_complete  (p1_next_complete[k])
+                .clk           (clk),
+                .channel_clk   (channel_clk[k]),
+                .rst_n         (rst_n),
+                .write         (p1_write[k]),
+                .write_first   (p1_first),
+                .write_data    (p1_data),
+                .hold          (p1_hold[k]),
+                .request       (request[k] & plan_replay[k]),
+                .plan_start    (p1_prepare_start[k]),
+                .prepare       (p1_prepare[k]),
+                .prepare_start (p1_prepare_start[k]),
+                .word          (p1_word[32*k +: 32]),
+                .phase         (p1_phase[10*k +: 10]),
+                .rotate        (p1_rotate[k]),
+                .available     (p1_available[k]),
+                .next_begun    (p1_next_begun[k]),
+                .next_first    (p1_next_first[k]),
+                .next_complete (p1_next_complete[k])
             );
 
             fmux_noise #(
                 .CHANNEL (k)
             ) u_noise (
-                .clk     (channel_clk[k]),
-                .rst_n   (rst_n),
-                .prepare (noise_prepare[k]),
-                .gain    (noise_gain[16*k +: 16]),
-                .sample  (noise_sample[32*k +: 32])
+                .clk         (clk),
+                .channel_clk (channel_clk[k]),
+                .rst_n       (rst_n),
+                .request     (request[k] & plan_noise[k]),
+                .prepare     (noise_prepare[k]),
+                .gain        (noise_gain[16*k +: 16]),
+                .u           (noise_u[9*k +: 9]),
+                .v           (noise_v[9*k +: 9]),
+                .sample_gain (noise_sample_gain[16*k +: 16])
             );
 
         end
     endgenerate
+
+    // -------------------------------------------------------------------------
+    // Shared arithmetic
+    // -------------------------------------------------------------------------
+
+    fmux_samp_arith #(
+        .CHANNELS (CHANNELS)
+    ) u_arith (
+        .clk            (clk),
+        .channel_clk    (channel_clk),
+        .rst_n          (rst_n),
+        .request        (request),
+        .request_noise  (plan_noise),
+        .request_ahead  (plan_ahead),
+        .start          (start),
+        .p1_word        (p1_word),
+        .p1_phase       (p1_phase),
+        .p1_rotate      (p1_rotate),
+        .p1_available   (p1_available),
+        .noise_u        (noise_u),
+        .noise_v        (noise_v),
+        .noise_gain     (noise_sample_gain),
+        .sample         (sample),
+        .sample_missing (sample_missing)
+    );
+
+    // -------------------------------------------------------------------------
+    // Scheduler
+    // -------------------------------------------------------------------------
 
     fmux_sched #(
         .CHANNELS (CHANNELS)
@@ -138,14 +198,19 @@ module fmux_samp_path #(
         .fifo_pop            (fifo_pop),
         .discarding          (discarding),
         .realign             (realign),
-        .p1_sample           (p1_sample),
-        .p1_missing          (p1_missing),
+        .p1_sample           (sample),
+        .p1_missing          (sample_missing),
         .p1_next_begun       (p1_next_begun),
         .p1_next_first       (p1_next_first),
         .p1_next_complete    (p1_next_complete),
         .p1_prepare          (p1_prepare),
         .p1_prepare_start    (p1_prepare_start),
-        .noise_sample        (noise_sample),
+        .slot                (slot),
+        .start               (start),
+        .plan_replay         (plan_replay),
+        .plan_noise          (plan_noise),
+        .plan_ahead          (plan_ahead),
+        .noise_sample        (sample),
         .noise_prepare       (noise_prepare),
         .noise_gain          (noise_gain),
         .sched_state         (sched_state),

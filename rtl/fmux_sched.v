@@ -36,6 +36,12 @@ module fmux_sched #(
     output wire [CHANNELS-1:0]    p1_prepare,
     output wire [CHANNELS-1:0]    p1_prepare_start,
 
+    output reg  [3:0]             slot,
+    output wire                   start,
+    output wire [CHANNELS-1:0]    plan_replay,
+    output wire [CHANNELS-1:0]    plan_noise,
+    output wire [CHANNELS-1:0]    plan_ahead,
+
     input  wire [32*CHANNELS-1:0] noise_sample,
     output wire [CHANNELS-1:0]    noise_prepare,
     output wire [16*CHANNELS-1:0] noise_gain,
@@ -62,12 +68,13 @@ module fmux_sched #(
     localparam [1:0] FIFO  = 2'd2;
     localparam [1:0] NOISE = 2'd3;
 
-    // pre-start join_stage stages
+    // join stages before the start
     localparam [2:0] JOIN_NONE    = 3'd0;
     localparam [2:0] JOIN_PLANNED = 3'd1;
     localparam [2:0] JOIN_SHIFTED = 3'd2;
     localparam [2:0] JOIN_SECOND  = 3'd3;
-    localparam [2:0] JOIN_READY   = 3'd4;
+    localparam [2:0] JOIN_HELD    = 3'd4;
+    localparam [2:0] JOIN_READY   = 3'd5;
 
     localparam [3:0] PLAN_SLOT = 4'd2;
     localparam [3:0] LAST_SLOT = 4'd11;
@@ -102,7 +109,6 @@ module fmux_sched #(
     // -------------------------------------------------------------------------
 
     reg         running;
-    reg  [3:0]  slot;
     reg  [29:0] sf_left;
     reg         plan_boundary;
     reg         next_boundary;
@@ -112,7 +118,6 @@ module fmux_sched #(
     wire [CHANNELS-1:0] channel_ready;
     wire        all_ready;
     wire        waiting;
-    wire        start;
     wire        in_window;
     wire        strobe_error;
     wire        load;
@@ -379,11 +384,11 @@ module fmux_sched #(
                     fef_len      <= 22'd0;
                     fef_interval <= 8'd0;
                     gain         <= 16'd0;
-                    join_stage         <= JOIN_NONE;
+                    join_stage   <= JOIN_NONE;
                 end else if (kill) begin
                     mode       <= OFF;
                     plan_start <= 1'b0;
-                    join_stage       <= JOIN_NONE;
+                    join_stage <= JOIN_NONE;
                 end else begin
                     if (advance) begin
                         mode        <= new_mode;
@@ -402,12 +407,16 @@ module fmux_sched #(
                         gain         <= cfg_noise_gain[16*k +: 16];
                     end
 
+                    // The second sample is computed ahead of the strobe by the shared
+                    // arithmetic, which needs one more slot before the channel is ready.
                     if (!running) begin
                         if (advance)
                             join_stage <= (join_stage == JOIN_NONE) ? JOIN_PLANNED : JOIN_SECOND;
                         else if (pseudo_load & (join_stage == JOIN_PLANNED))
                             join_stage <= JOIN_SHIFTED;
                         else if (pseudo_load & (join_stage == JOIN_SECOND))
+                            join_stage <= JOIN_HELD;
+                        else if (pseudo_load & (join_stage == JOIN_HELD))
                             join_stage <= JOIN_READY;
                     end
                 end
@@ -430,6 +439,10 @@ module fmux_sched #(
             assign p1_prepare_start[k] = plan_start;
             assign noise_prepare[k]    = shift & ~kill & (plan_source == NOISE);
             assign noise_gain[16*k +: 16] = gain;
+            assign plan_replay[k]      = (plan_source == REPLAY);
+            assign plan_noise[k]       = (plan_source == NOISE);
+            assign plan_ahead[k]       = ~running & ((join_stage == JOIN_SECOND) | (join_stage == JOIN_HELD) |
+                                                     (join_stage == JOIN_READY));
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n)
@@ -447,6 +460,8 @@ module fmux_sched #(
                     up_data[32*k +: 32] <= load_data;
             end
 
+            // Before the start a channel shows primed only once its first two
+            // samples are ready, so a strobe that follows the status is not early.
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     realign[k]            <= 1'b1;
@@ -455,7 +470,8 @@ module fmux_sched #(
                     sample_align_event[k] <= 1'b0;
                 end else begin
                     realign[k]            <= kill | (advance & new_error);
-                    primed[k]             <= prime | (~kill & (mode != OFF) & (mode != FILL));
+                    primed[k]             <= running ? (prime | (~kill & (mode != OFF) & (mode != FILL))) :
+                                                           (~kill & (join_stage == JOIN_READY));
                     underflow_event[k]    <= load & load_underflow;
                     sample_align_event[k] <= ~kill & advance & new_error;
                 end
