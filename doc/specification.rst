@@ -51,6 +51,10 @@ Registers      fmux_regs            pclk      APB slave, shadows, table access, 
 Clock control  fmux_occ             fast      On-chip clock controller, one for each fast domain
 ============== ==================== ========= =======================================================
 
+The P1 rotation and the noise filler's tables and multiplies are done by
+one arithmetic unit (``fmux_samp_arith``) that serves the channels in turn,
+each in a fixed three-cycle window of the 12-cycle slot.
+
 SRAMs, clock gates, clock muxes and synchronizers sit behind the wrappers
 ``fmux_sram_2p``, ``fmux_sram_1p``, ``fmux_clock_gate``, ``fmux_clock_mux``,
 ``fmux_sync`` and ``fmux_reset_sync``.
@@ -318,7 +322,8 @@ longer is cut there and sets its alignment error.
 
 A body sample that is due while the FIFO is empty is sent as 0 and sets the
 channel's underflow error. A P1 sample that is due before it is written is
-sent as 0 and sets the same flag. At the start of every P1 symbol the
+sent as 0 and sets the same flag. A P1 sample is due when the shared
+arithmetic unit takes its request, 11 to 20 cycles before it leaves. At the start of every P1 symbol the
 P1 buffer must hold a P1 that has not been sent before and whose first
 sample carried ``ifft_smp_first`` exactly when the frame is frame 0. If not, the channel sets its alignment
 error, sends noise until the next boundary and goes out of step
@@ -330,8 +335,9 @@ A channel's configuration is latched at each superframe boundary.
 ------------------------
 
 The east port is idle (``up_valid`` low) until the first superframe starts.
-A channel is primed when its P1 buffer holds a complete marker-3 P1 symbol
-and its sample FIFO is full. The first strobe after every enabled channel is
+A channel is primed when its P1 buffer holds a complete marker-3 P1 symbol,
+its sample FIFO is full and the scheduler has its first two samples ready,
+about four slots after the buffer condition. The first strobe after every enabled channel is
 primed starts the superframe and sets the phase of the 12-cycle slot. The
 first P1 sample leaves 6 clk_samp cycles or less after the strobe's rising
 edge at the pin (two synchronizer stages and up to one cycle of phase, edge
@@ -416,8 +422,12 @@ clock, delayed to the domain's mean insertion.
 -----------------------
 
 Each channel has a clock gate in each fast domain, closed while the channel
-is disabled. In clk_cell it covers the bias balancer and the mapper; in
-clk_samp the P1 builder's rotator and the noise filler. Port A, the table
+is disabled and open during reset. In clk_cell it covers the bias balancer
+and the mapper. In clk_samp it covers the channel's request copies and
+result registers in the sample path (P1 read address, phase and flags, gain
+copy, current and next sample). The noise registers, the P1 write side and
+the replay index stay on the ungated clock, because their reset values are
+functional. Port A, the table
 handshake, the ring pointers and the enable shadows stay on ungated clocks,
 so tables can be loaded while the channel is stopped. The gates' test enable
 is scan_en.
