@@ -9,8 +9,9 @@ FMUX interface
 1 Ports
 =======
 
-The ports are listed below by edge. C is the parameter CHANNELS (4) and
-N the number of scan chains (24).
+The ports are listed below by edge. C is the parameter CHANNELS (3) and
+N the number of scan chains (28). A word whose channel field is C or more
+has no ready bit and is never taken.
 
 =================== ===== ======= ======== ===================================================
 Port                Dir   Width   Clock    Function
@@ -73,7 +74,9 @@ idle never blocks another.
 The block lowers cell_ready[k] while channel k is disabled, while the
 clk_cell domain is in reset and while the channel's cell FIFO is full. It
 lowers ifft_smp_ready[k] while the clk_samp domain is in reset and while the
-channel's sample FIFO is full. A P1 sample does not use FIFO space. The
+channel's sample FIFO is full. A P1 sample does not use FIFO space. A
+disabled or out-of-step channel keeps its ready bit and discards what it
+takes. The
 block offers a carrier word of channel k only when the ring holds one.
 
 A ring that is full stalls the mapper and then the west port. A ring that is
@@ -153,7 +156,7 @@ Bits  Meaning
 ===== ======================================================
 0     clk_cell domain in reset
 1     clk_samp domain in reset
-3:2   scheduler: 0 idle, 1 waiting for strobe, 2 running
+3:2   scheduler: 0 idle or priming, 1 every enabled channel primed and waiting for the strobe, 2 running
 7:4   channel primed
 11:8  mapper running (past its first superframe start)
 12    configuration load busy
@@ -205,16 +208,22 @@ Reset       Effect
 rst_cell_n  Cell FIFOs, mappers and bias sums clear, cell_ready goes low. The
             rings clear in both domains and the carrier bus offers nothing
             new. The mappers wait for the next superframe's first cell.
-            Table contents are kept. The ring reset also puts each channel
+            Table contents are kept, and the clk_cell shadows return to 0,
+            so software loads the configuration again. The ring reset also
+            puts each channel
             out of step in the scheduler: it sends 0, discards samples up
             to the next superframe's first P1, primes again and rejoins at
             the next superframe boundary. The other domains run on.
 rst_samp_n  Sample FIFOs, P1 buffers' state, scheduler and noise LFSRs clear,
             up_valid goes low and ifft_smp_ready goes low. The rings clear
-            in both domains, so the mappers restart at the next superframe.
+            in both domains, so the mappers restart at the next superframe;
+            a first cell already waiting in a cell FIFO can start it.
             Shadows in clk_samp return to 0.
 presetn     Registers return to their reset values and pending requests are
             dropped. The shadows keep their values, so the channels run on.
+            A configuration load in flight carries the holding registers,
+            which presetn does not clear, so a shadow takes the old or the
+            new configuration whole.
             apb_pready is high and apb_pslverr low during reset.
 =========== ===================================================================
 

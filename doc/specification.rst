@@ -19,9 +19,10 @@ for the upconverter on the east edge. Every channel delivers one complex
 sample every 12 clk_samp cycles, and all channels deliver on the same cycle.
 
 The channel count is the top parameter ``CHANNELS`` (3 or 4). The value in
-force is 4 (section 11).
+force is 3, the value whose cell count lies nearest the estimate of 31,000
+(section 11.5).
 
-Each channel owns two SRAM macros. The symbol buffer (two-port, 1024 x 32)
+Each channel owns two SRAM macros, six in all. The symbol buffer (two-port, 1024 x 32)
 holds the carrier ring that joins the clk_cell and clk_samp domains, and the
 channel's tables. The P1 buffer (single-port, 1024 x 32) holds the main part
 of the P1 symbol.
@@ -453,8 +454,10 @@ request has drained (4 pclk cycles).
 9.6 Scan
 --------
 
-Scan uses mux-D flops (sg13g2_sdfrbpq_1). There are 24 chains of at most
-300 flops. Chains never mix clock domains and need no lockup latch. No chain
+Scan uses mux-D flops (sg13g2_sdfrbpq_1). There are 28 chains of at most
+300 flops: 11 in clk_samp, 11 in clk_cell, 5 in pclk and one for the
+capture-enable flops on tclk. The clock controllers' own synchronizer, state
+and select flops are not scanned. Chains never mix clock domains and need no lockup latch. No chain
 ends on a synchronizer's first stage. scan_in and scan_out stand in the RTL,
 with the outputs tied low until the flow stitches the chains.
 
@@ -532,13 +535,32 @@ must stay within 0.6 ns.
 11.4 Outline
 ------------
 
-The eight macros cover 1.617 mm2. At 31,000 cells of about 20 um2 the
-standard cells cover about 0.62 mm2, and at 52% utilization the core is
-about 4.3 mm2. The die is a 4:3 rectangle and the core keeps the same ratio,
-with margins of 40 um east and west and 30 um north and south. A macro row
-is 2 x 685 + 2 x 417 + 3 x 40 = 2,324 um, plus two 40 um halos, so the core
-must be at least 2,404 um wide. The outline is fixed from the synthesized
-area (section 12).
+The six macros cover 1.212 mm2 (three symbol buffers of 685 by 385 um and
+three P1 buffers of 417 by 336 um). The standard cells, with scan flops,
+cover about 0.85 mm2 at CHANNELS = 3, and at 52% utilization the core is
+about 4.0 mm2, about 2,300 by 1,725 um. The die is a 4:3 rectangle and the
+core keeps the same ratio, with margins in that ratio (40 um east and west,
+30 um north and south). The outline is set by the flow from the synthesized
+area, and the macros are arranged to fit it (section 12).
+
+11.5 Cell count
+---------------
+
+The counts below are logic cells of the synthesized netlist, without the
+buffers that ABC inserts (runs r01 and r03 in the run table).
+
+================================================ ======== =========
+Design                                           Cells    Flops
+================================================ ======== =========
+first synthesis, per-channel arithmetic, C = 4   74,200   10,555
+shared arithmetic, C = 4                         55,024   9,996
+shared arithmetic, C = 3                         43,167   7,675
+================================================ ======== =========
+
+CHANNELS = 3 lies nearest the estimate of 31,000 and is the value in force.
+The block is still larger than the estimate. The largest shares are the
+three copies of the configuration in the register block (APB registers,
+handshake holding registers and shadows) and the mappers' pipelines.
 
 12 Floorplan
 ============
@@ -548,7 +570,8 @@ and from the north edge through the P1 buffers and the scheduler to the
 east edge. The clocks enter at the southwest corner.
 
 * The macros fill the north of the core in two rows, symbol buffers in the
-  west and P1 buffers in the east, each in channel order.
+  west and P1 buffers in the east, each in channel order as far as the
+  rows allow.
 * The top row is flipped (FS), so its pins face an 80 um channel along the
   north edge where the north port registers sit. The second row is
   unflipped (N), with its pins toward the logic below.

@@ -3,8 +3,8 @@
 // -----------------------------------------------------------------------------
 
 module fmux #(
-    parameter CHANNELS    = 4,
-    parameter SCAN_CHAINS = 24
+    parameter CHANNELS    = 3,
+    parameter SCAN_CHAINS = 28
 ) (
     // clocks and resets
     input  wire                     clk_samp,
