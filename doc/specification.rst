@@ -547,7 +547,7 @@ area, and the macros are arranged to fit it (section 12).
 ---------------
 
 The counts below are logic cells of the synthesized netlist, without the
-buffers that ABC inserts (runs r01 and r03 in the run table).
+buffers that ABC inserts (runs r01, r03 and r04 in the run table).
 
 ================================================ ======== =========
 Design                                           Cells    Flops

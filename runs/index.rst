@@ -16,4 +16,7 @@ the figure.
 Run   Stage reached                Commit  WNS (ns)  TNS (ns)  Hold    Overflow DRC   Area (um2)  Record
 ===== ============================ ======= ========= ========= ======= ======== ===== =========== ================================
 r01   synthesis, CHANNELS = 4      95f7565 -         -         -       -        -     3,472,560   r01_first_synthesis.rst
+r02   synthesis, CHANNELS = 3      95f7565 -         -         -       -        -     2,605,829   r02_channel_count.rst
+r03   synthesis, shared, C = 4     1da6849 -         -         -       -        -     3,046,235   r02_channel_count.rst
+r04   synthesis, shared, C = 3     1da6849 -         -         -       -        -     2,335,010   r02_channel_count.rst
 ===== ============================ ======= ========= ========= ======= ======== ===== =========== ================================
