@@ -46,3 +46,68 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after placement"
+
+# ------------------------------------------------------------------------------
+# Clocks and ports in the modes that the locked limits leave out
+# ------------------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "tclk"
+modes          = ["func"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name           = "clk_samp*"
+modes          = ["shift"]
+period_ns      = 9.1146
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name           = "clk_cell*"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.port]]
+name      = "cell_ready*"
+modes     = ["func", "capture"]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name     = "cell_*"
+modes    = ["capture"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name      = "ifft_*"
+modes     = ["capture"]
+input_ns  = [0.0, 3.6]
+output_ns = [0.0, 4.1]
+
+[[timing.port]]
+name      = "up_*"
+modes     = ["capture"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["capture"]
+input_ns  = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 10
