@@ -572,8 +572,9 @@ east edge. The clocks enter at the southwest corner.
 * The macros fill the north of the core in two rows, symbol buffers in the
   west and P1 buffers in the east, each in channel order as far as the
   rows allow.
-* The top row is flipped (FS), so its pins face an 80 um channel along the
-  north edge where the north port registers sit. The second row is
+* The top row is flipped (FS), so its pins face north. It stands 120 um
+  below the core edge: its 40 um halo and 80 um of rows for the north port
+  registers. The second row is
   unflipped (N), with its pins toward the logic below.
 * clk_cell logic lies in the west, clk_samp logic in the centre and east,
   the APB registers at the south centre, and the controllers, clock muxes
