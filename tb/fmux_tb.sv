@@ -10,8 +10,12 @@ module fmux_tb;
     // Constants
     // =========================================================================
 
-    localparam int CHANNELS    = 4;
-    localparam int SCAN_CHAINS = 24;
+    localparam int CHANNELS    = 3;
+    localparam int SCAN_CHAINS = 28;
+
+    // Arrays of queues get a power-of-two size. Verilator 5.046 gives every element of a
+    // non-power-of-two array one shared queue when push_back is called through a variable index.
+    localparam int QUEUE_ROWS  = 4;
 
     localparam logic [11:0] REG_ID         = 12'h000;
     localparam logic [11:0] REG_CTRL       = 12'h004;
@@ -211,16 +215,16 @@ module fmux_tb;
     logic [31:0]    table_word  [CHANNELS][TABLE_WORDS];
     bit             table_known [CHANNELS][TABLE_WORDS];
 
-    logic [63:0]    cells       [CHANNELS][$];
-    logic [63:0]    carriers    [CHANNELS][$];
-    logic [63:0]    samples     [CHANNELS][$];
-    logic [63:0]    easts       [CHANNELS][$];
-    logic [31:0]    noise_seq   [CHANNELS][$];
+    logic [63:0]    cells       [QUEUE_ROWS][$];
+    logic [63:0]    carriers    [QUEUE_ROWS][$];
+    logic [63:0]    samples     [QUEUE_ROWS][$];
+    logic [63:0]    easts       [QUEUE_ROWS][$];
+    logic [31:0]    noise_seq   [QUEUE_ROWS][$];
 
-    int             cell_sf_start   [CHANNELS][$];
+    int             cell_sf_start   [QUEUE_ROWS][$];
     int             car_common      [CHANNELS];
-    int             car_sf_start    [CHANNELS][$];
-    int             smp_sf_start    [CHANNELS][$];
+    int             car_sf_start    [QUEUE_ROWS][$];
+    int             smp_sf_start    [QUEUE_ROWS][$];
 
     int             sf_period;
     logic [CHANNELS-1:0] case_enable;
@@ -670,7 +674,7 @@ module fmux_tb;
     bit     west_keep      [CHANNELS];
     int     west_since_first [CHANNELS];
     bit     west_wrap      = 1'b1;
-    int     west_seq       [CHANNELS][$];
+    int     west_seq       [QUEUE_ROWS][$];
     longint west_count     [CHANNELS];
     bit     west_on        = 1'b0;
     int     west_idle_pct  = 20;
@@ -763,9 +767,11 @@ module fmux_tb;
                 chosen = options[rnd() % options.size()];
         end
 
+        // An idle cycle may offer a word on channel number CHANNELS, which has no ready bit
+        // and must never be taken.
         if (chosen < 0) begin
-            cell_valid = 1'b0;
-            cell_chan  = rnd();
+            cell_valid = west_on && CHANNELS < 4 && chance(5);
+            cell_chan  = cell_valid ? 2'(CHANNELS) : 2'(rnd());
             cell_type  = rnd();
             cell_first = rnd();
             cell_data  = rnd();
@@ -952,7 +958,7 @@ module fmux_tb;
     bit     smp_hold      [CHANNELS];
     bit     smp_nofirst   [CHANNELS];
     bit     smp_jump      [CHANNELS];
-    int     smp_seq       [CHANNELS][$];
+    int     smp_seq       [QUEUE_ROWS][$];
     longint smp_count     [CHANNELS];
     int     ch_pending    [CHANNELS];
     bit     smp_on        = 1'b0;
@@ -1001,6 +1007,8 @@ module fmux_tb;
             end
         end
         ifft_car_ready = car_ready_next;
+        if (rst_samp_n && ifft_car_valid === 1'b1 && int'(ifft_car_chan) >= CHANNELS)
+            fail($sformatf("carrier word 0x%08h offered on channel %0d", ifft_car_data, ifft_car_chan));
         if (rst_samp_n && ifft_car_valid === 1'b1 && car_ready_next[ifft_car_chan] === 1'b1) begin
             if (car_pace)
                 car_tokens[ifft_car_chan] = car_tokens[ifft_car_chan] - 1.0;
@@ -1044,9 +1052,10 @@ module fmux_tb;
                 chosen = options[rnd() % options.size()];
         end
 
+        // idle cycles may offer a word on channel number CHANNELS
         if (chosen < 0) begin
-            ifft_smp_valid = 1'b0;
-            ifft_smp_chan  = rnd();
+            ifft_smp_valid = smp_on && CHANNELS < 4 && chance(5);
+            ifft_smp_chan  = ifft_smp_valid ? 2'(CHANNELS) : 2'(rnd());
             ifft_smp_p1    = rnd();
             ifft_smp_first = rnd();
             ifft_smp_data  = rnd();
@@ -1575,6 +1584,7 @@ module fmux_tb;
     // Releases the resets held from time 0, at reset_ns exactly or spread over 30 ns after it.
     task automatic bring_up(input real reset_ns, input bit spread);
         #(reset_ns);
+        $asserton;
         if (spread) begin
             fork
                 begin #(rnd_range(0, 30)); rst_cell_n = 1'b1; end
@@ -1653,6 +1663,15 @@ module fmux_tb;
         finish_run(32'd0, 1'b1);
     endtask
 
+    function automatic longint cells_sent_except(int skipped);
+        longint total;
+        total = 0;
+        for (int k = 0; k < CHANNELS; k++)
+            if (k != skipped)
+                total += west_count[k];
+        return total;
+    endfunction
+
     // mixed FFT sizes, one channel filling first, rings full and empty
     task automatic run_mixed();
         longint others;
@@ -1679,7 +1698,7 @@ module fmux_tb;
         // ring full: channel 1's IFFT side slows down
         slow = 1;
         car_ready_pct[slow] = 1;
-        others = west_count[0] + west_count[2] + west_count[3];
+        others = cells_sent_except(slow);
         ready_low_seen = 1'b0;
         low_run = 0;
         repeat (6000) begin
@@ -1689,7 +1708,7 @@ module fmux_tb;
         end
         if (!ready_low_seen && west_ptr[slow] < cells[slow].size())
             fail("channel 1's ring never fills with a slow IFFT");
-        if (west_count[0] + west_count[2] + west_count[3] == others)
+        if (cells_sent_except(slow) == others)
             fail("a full ring on channel 1 stops the other channels' cells");
 
         // ring empty: fast IFFT, slow source
@@ -1898,6 +1917,7 @@ module fmux_tb;
         bit          error;
         int          waits;
         int          scratch;
+        int          last;
         bring_up(600.0, 1'b1);
         load_config(0, '1, '0, 1'b1, 1'b1);
         traffic_on();
@@ -1936,7 +1956,8 @@ module fmux_tb;
         restore_registers();
 
         // across a load and a table access, one clk_cell step at a time; the channels must run on
-        scratch = scratch_word(3);
+        last    = CHANNELS - 1;
+        scratch = scratch_word(last);
         for (int d = 0; d < SWEEP_STEPS; d++) begin
             fork
                 apb_transfer(1'b1, REG_CFG_LOAD, 1, data, error, waits);
@@ -1954,12 +1975,12 @@ module fmux_tb;
         wait_samples(50);
         for (int d = 0; d < SWEEP_STEPS; d++) begin
             if (scratch >= 0) begin
-                apb_write(channel_reg(3, OFS_TABLE_ADDR), scratch);
-                apb_write(channel_reg(3, OFS_TABLE_DATA), 32'hB0B00000 + d);
+                apb_write(channel_reg(last, OFS_TABLE_ADDR), scratch);
+                apb_write(channel_reg(last, OFS_TABLE_DATA), 32'hB0B00000 + d);
             end
-            apb_write(channel_reg(3, OFS_TABLE_ADDR), scratch >= 0 ? scratch : 2);
+            apb_write(channel_reg(last, OFS_TABLE_ADDR), scratch >= 0 ? scratch : 2);
             fork
-                apb_transfer(scratch >= 0 ? 1'b1 : 1'b0, channel_reg(3, OFS_TABLE_DATA), 32'hC0DE0000 + d, data,
+                apb_transfer(scratch >= 0 ? 1'b1 : 1'b0, channel_reg(last, OFS_TABLE_DATA), 32'hC0DE0000 + d, data,
                              error, waits);
                 begin
                     @(negedge pclk);
@@ -1969,13 +1990,13 @@ module fmux_tb;
             join
             repeat (3) @(negedge pclk);
             if (scratch >= 0) begin
-                apb_write(channel_reg(3, OFS_TABLE_ADDR), scratch);
-                apb_read(channel_reg(3, OFS_TABLE_DATA), data);
+                apb_write(channel_reg(last, OFS_TABLE_ADDR), scratch);
+                apb_read(channel_reg(last, OFS_TABLE_DATA), data);
                 if (data !== 32'hC0DE0000 + d && data !== 32'hB0B00000 + d)
                     fail($sformatf("table write cut by presetn leaves 0x%08h (step %0d)", data, d));
             end
-            check_table_word(3, 0, table_word[3][0], "table word 0 after presetn");
-            check_table_word(3, 2, table_word[3][2], "table word 2 after presetn");
+            check_table_word(last, 0, table_word[last][0], "table word 0 after presetn");
+            check_table_word(last, 2, table_word[last][2], "table word 2 after presetn");
             restore_registers();
         end
         apb_write(REG_CFG_LOAD, 1);
@@ -2043,7 +2064,7 @@ module fmux_tb;
         cell_off_checked = 1 << late;
         smp_hold[late]   = 1'b1;
         traffic_on();
-        wait_primed(first_mask, "start without channel 3");
+        wait_primed(first_mask, $sformatf("start without channel %0d", late));
         start_superframe(rnd_range(0, 11), rnd_range(0, 1), 1'b1);
         wait_samples(60);
 
@@ -2084,7 +2105,7 @@ module fmux_tb;
         apb_write(channel_reg(0, OFS_TABLE_ADDR), 0);
         for (int i = 0; i < 96; i++)
             apb_write(channel_reg(0, OFS_TABLE_DATA), table_word[0][i]);
-        wait_rejoined(bench_enable, "channel 3 enabled");
+        wait_rejoined(bench_enable, $sformatf("channel %0d enabled", late));
         wait_samples(100);
         apb_expect(REG_ERROR, 32'hFFFF, 32'd0, "ERROR before the reset accesses");
 
@@ -2215,7 +2236,10 @@ module fmux_tb;
         fail($sformatf("watchdog: run longer than %0.0f us", watchdog_us));
     end
 
+    // The reset synchronizers start in a random state, so the design's assertions are off
+    // until every reset pin has been low long enough for them to act.
     initial begin : main
+        $assertoff;
         for (int k = 0; k < CHANNELS; k++) begin
             west_ptr[k]     = 0;
             west_sf_next[k] = 0;

@@ -120,8 +120,8 @@ def test_noise_values_follow_the_bit_sequence():
 
 def test_noise_seeds_differ_by_channel():
     assert model.NoiseFiller(0, 1).register_u == 0x2AAAAAAA
-    assert model.NoiseFiller(3, 1).register_u == 0x2AAAAAA9
-    assert model.NoiseFiller(3, 1).register_v == 0x5A595A
+    assert model.NoiseFiller(2, 1).register_u == 0x2AAAAAA8
+    assert model.NoiseFiller(2, 1).register_v == 0x5A585A
 
 # -----------------------------------------------------------------------------
 # Carrier mapper
@@ -317,9 +317,9 @@ def test_configuration_change_takes_effect_at_the_boundary():
     configs = [first, second]
     samples = make_cases.make_samples(configs, random.Random(6))
     assert len(samples) == 1324 + 2 * 1224
-    east = model.east_samples(3, configs, samples, 4600, 2)
+    east = model.east_samples(2, configs, samples, 4600, 2)
     frames = model.split_superframes(configs, samples)
-    filler = model.NoiseFiller(3, 0x1000)
+    filler = model.NoiseFiller(2, 0x1000)
     expected = model.p1_output(frames[0][0][0]) + frames[0][0][1]
     expected += [filler.sample() for _ in range(4600 - len(expected))]
     filler.gain = 0x9000
