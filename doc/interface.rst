@@ -135,7 +135,9 @@ Address      Name          Type Fields
 0x128+0x40k  TABLE_DATA    RW   table word at TABLE_ADDR; TABLE_ADDR then increments
 ============ ============= ==== ===============================================
 
-Every RW register resets to 0. CTRL, SF_PERIOD and the channel registers
+Channel blocks exist for channels 0 to C-1; the block of a channel C or
+higher is unmapped, and every per-channel field of STATUS and ERROR reads 0
+for such a channel. Every RW register resets to 0. CTRL, SF_PERIOD and the channel registers
 from CARRIERS to BALANCE are configuration registers. Software writes them,
 then writes CFG_LOAD. The load copies them into holding registers and from
 there into their shadows in clk_cell and clk_samp, by a four-phase

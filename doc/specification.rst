@@ -9,7 +9,7 @@ FMUX frame and FEF multiplexer
 1 Design
 ========
 
-The FMUX is the frame and FEF multiplexer of a four-channel DVB-T2 exciter
+The FMUX is the frame and FEF multiplexer of a multichannel DVB-T2 exciter
 for SFN transmitters. It is one flat block, top module ``fmux``, in IHP
 SG13G2. Each channel carries one T2 signal at 64/7 Msample/s. Cells arrive
 from the frame builder on the west edge and are mapped onto OFDM carriers
