@@ -303,8 +303,10 @@ u = U[8:0] and v = V[8:0], so successive values share no bits. The pair is
     I  = (n1 * NOISE_GAIN) >> 16,  Q = (n2 * NOISE_GAIN) >> 16
 
 The first noise sample uses the state after 9 steps from the seed. The
-registers step only when a noise sample is produced (FEF parts, fill and the
-noise of a failed channel), run on across superframes, do not step for a
+registers step only when a noise sample is prepared, one slot before it
+leaves (FEF parts, fill and the noise of a failed channel); a prepared
+sample that a strobe error or a disable then drops has still stepped them.
+They run on across superframes, do not step for a
 disabled or out-of-step channel, and return to their seeds on rst_samp_n.
 
 8 Scheduler

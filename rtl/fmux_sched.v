@@ -222,6 +222,8 @@ module fmux_sched #(
             reg  [2:0]  mode;
             reg  [1:0]  next_source;
             reg         plan_start;
+            reg         plan_error;
+            reg         next_error;
             reg  [21:0] part_left;
             reg  [7:0]  frames_left;
             reg  [7:0]  fef_left;
@@ -377,6 +379,7 @@ module fmux_sched #(
                 if (!rst_n) begin
                     mode         <= OFF;
                     plan_start   <= 1'b0;
+                    plan_error   <= 1'b0;
                     part_left    <= 22'd0;
                     frames_left  <= 8'd0;
                     fef_left     <= 8'd0;
@@ -388,6 +391,7 @@ module fmux_sched #(
                 end else if (kill) begin
                     mode       <= OFF;
                     plan_start <= 1'b0;
+                    plan_error <= 1'b0;
                     join_stage <= JOIN_NONE;
                 end else begin
                     if (advance) begin
@@ -396,8 +400,10 @@ module fmux_sched #(
                         frames_left <= new_frames_left;
                         fef_left    <= new_fef_left;
                         plan_start  <= new_start;
+                        plan_error  <= new_error;
                     end else if (shift) begin
                         plan_start <= 1'b0;
+                        plan_error <= 1'b0;
                     end
 
                     if (advance & restart) begin
@@ -445,12 +451,16 @@ module fmux_sched #(
                                                      (join_stage == JOIN_READY));
 
             always @(posedge clk or negedge rst_n) begin
-                if (!rst_n)
+                if (!rst_n) begin
                     next_source <= ZERO;
-                else if (kill)
+                    next_error  <= 1'b0;
+                end else if (kill) begin
                     next_source <= ZERO;
-                else if (shift)
+                    next_error  <= 1'b0;
+                end else if (shift) begin
                     next_source <= plan_source;
+                    next_error  <= plan_error;
+                end
             end
 
             always @(posedge clk or negedge rst_n) begin
@@ -462,6 +472,8 @@ module fmux_sched #(
 
             // Before the start a channel shows primed only once its first two
             // samples are ready, so a strobe that follows the status is not early.
+            // An alignment error found by the plan is reported when its sample
+            // leaves. A strobe error before then drops the sample and the error.
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     realign[k]            <= 1'b1;
@@ -473,7 +485,7 @@ module fmux_sched #(
                     primed[k]             <= running ? (prime | (~kill & (mode != OFF) & (mode != FILL))) :
                                                            (~kill & (join_stage == JOIN_READY));
                     underflow_event[k]    <= load & load_underflow;
-                    sample_align_event[k] <= ~kill & advance & new_error;
+                    sample_align_event[k] <= ~kill & load & next_error;
                 end
             end
 
