@@ -20,9 +20,24 @@ OPENROAD    := FMUX_BUILD=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -no_init -
 MODES       := func shift capture
 STAGE_LOG    = 2>&1 | tee $(BUILD)/logs/$(basename $(notdir $@)).log
 
-.PHONY: all synth floorplan place ci-place check-floorplan clean-flow
+.PHONY: all synth floorplan place ci-place check-floorplan clean-flow FORCE
 
 all: place
+
+# -----------------------------------------------------------------------------
+# Stage stamps
+# -----------------------------------------------------------------------------
+
+# A stage is redone when the content of its inputs changes, not their dates.
+# Each stage depends on a stamp that holds the sha256 sums of its inputs
+# (scripts, SDC, RTL list, previous database), and the stamp is rewritten
+# only when they differ.
+STAMPS := $(BUILD)/stamps
+
+$(STAMPS)/%: FORCE
+	@mkdir -p $(STAMPS) $(BUILD)/logs $(BUILD)/reports
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # -----------------------------------------------------------------------------
 # Synthesis (ORFS)
@@ -30,8 +45,9 @@ all: place
 
 synth: $(BUILD)/1_synth.odb
 
-$(BUILD)/1_synth.odb: $(FMUX_RTL) flow/config.mk
-	mkdir -p $(BUILD)/logs $(BUILD)/reports
+$(STAMPS)/1_synth: $(FMUX_RTL) flow/config.mk
+
+$(BUILD)/1_synth.odb: $(STAMPS)/1_synth
 	$(ORFS) synth 2>&1 | tee $(BUILD)/logs/1_synth.log
 	cp $(ORFS_OUT)/1_2_yosys.v $(BUILD)/1_synth.v
 	cp $(ORFS_OUT)/1_synth.odb $@
@@ -45,16 +61,21 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
 floorplan: $(BUILD)/2_floorplan.odb
 
-$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.odb flow/floorplan.tcl flow/macros.tcl $(FLOW_COMMON)
+$(STAMPS)/2_1_floorplan: $(BUILD)/1_synth.odb flow/floorplan.tcl flow/macros.tcl $(FLOW_COMMON)
+$(STAMPS)/2_2_pins:      $(BUILD)/2_1_floorplan.odb flow/pins.tcl $(FLOW_COMMON)
+$(STAMPS)/2_3_scan:      $(BUILD)/2_2_pins.odb flow/scan.tcl $(FLOW_COMMON)
+$(STAMPS)/2_floorplan:   $(BUILD)/2_3_scan.odb flow/pdn.tcl $(FLOW_COMMON)
+
+$(BUILD)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan
 	$(OPENROAD) flow/floorplan.tcl $(STAGE_LOG)
 
-$(BUILD)/2_2_pins.odb: $(BUILD)/2_1_floorplan.odb flow/pins.tcl $(FLOW_COMMON)
+$(BUILD)/2_2_pins.odb: $(STAMPS)/2_2_pins
 	$(OPENROAD) flow/pins.tcl $(STAGE_LOG)
 
-$(BUILD)/2_3_scan.odb: $(BUILD)/2_2_pins.odb flow/scan.tcl $(FLOW_COMMON)
+$(BUILD)/2_3_scan.odb: $(STAMPS)/2_3_scan
 	$(OPENROAD) flow/scan.tcl $(STAGE_LOG)
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/2_3_scan.odb flow/pdn.tcl $(FLOW_COMMON)
+$(BUILD)/2_floorplan.odb: $(STAMPS)/2_floorplan
 	$(OPENROAD) flow/pdn.tcl $(STAGE_LOG)
 
 # -----------------------------------------------------------------------------
@@ -63,14 +84,21 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/2_3_scan.odb flow/pdn.tcl $(FLOW_COMMON)
 
 place: $(BUILD)/3_place.odb $(BUILD)/reports/place.done
 
-$(BUILD)/3_1_global_place.odb: $(BUILD)/2_floorplan.odb flow/global_place.tcl $(FLOW_COMMON) constraints/fmux.sdc
+# Global placement also stitches the scan chains and writes
+# reports/scan_chains.txt.
+$(STAMPS)/3_1_global_place: $(BUILD)/2_floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl \
+                            $(FLOW_COMMON) constraints/fmux.sdc
+$(STAMPS)/3_place:          $(BUILD)/3_1_global_place.odb flow/detail_place.tcl $(FLOW_COMMON) constraints/fmux.sdc
+$(STAMPS)/place_reports:    $(BUILD)/3_place.odb flow/report.tcl $(FLOW_COMMON) constraints/fmux.sdc
+
+$(BUILD)/3_1_global_place.odb: $(STAMPS)/3_1_global_place
 	$(OPENROAD) flow/global_place.tcl $(STAGE_LOG)
 
-$(BUILD)/3_place.odb: $(BUILD)/3_1_global_place.odb flow/detail_place.tcl $(FLOW_COMMON) constraints/fmux.sdc
+$(BUILD)/3_place.odb: $(STAMPS)/3_place
 	$(OPENROAD) flow/detail_place.tcl $(STAGE_LOG)
 
 # timing in every mode; congestion, utilization and the picture with func
-$(BUILD)/reports/place.done: $(BUILD)/3_place.odb flow/report.tcl $(FLOW_COMMON) constraints/fmux.sdc
+$(BUILD)/reports/place.done: $(STAMPS)/place_reports
 	for mode in $(MODES); do \
 	    SIGNOFF_MODE=$$mode $(OPENROAD) flow/report.tcl 2>&1 | tee $(BUILD)/logs/3_report_$$mode.log || exit 1; \
 	done
@@ -80,7 +108,8 @@ $(BUILD)/reports/place.done: $(BUILD)/3_place.odb flow/report.tcl $(FLOW_COMMON)
 # CI: flow through global placement, then its checks
 # -----------------------------------------------------------------------------
 
-# every mode is checked before the verdict
+# Every mode is checked before the verdict. The floorplan check also holds
+# the stitched chains and the routing layers to their targets.
 ci-place: $(BUILD)/3_1_global_place.odb
 	status=0; \
 	for mode in $(MODES); do \

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# global_place.tcl        Port buffers and global placement
+# global_place.tcl        Port buffers, global placement and scan chains
 # -----------------------------------------------------------------------------
 
 set stage_input 2_floorplan.odb
@@ -24,7 +24,15 @@ buffer_ports -buffer_cell sg13g2_buf_4
 # are stripped first: ABC's went at the floorplan, and the port buffers stay.
 global_placement -density $place_density -timing_driven
 
-# port and repair buffers onto the supply
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+# Stitched here, by location, so that detailed placement and its repair
+# see the finished netlist.
+source flow/scan_stitch.tcl
+
+# port, repair and scan buffers and ties onto the supply
 global_connect
 
 estimate_parasitics -placement

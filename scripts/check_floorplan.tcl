@@ -222,11 +222,26 @@ foreach bterm [$block getBTerms] {
 # Routing layers
 # -----------------------------------------------------------------------------
 
+# TopMetal2 carries only the chip's supply: the settings and the layers that
+# the flow stored in the database both stop at TopMetal1.
 set allowed {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 foreach {label range} [list signal $signal_layers clock $clock_layers] {
     lassign [split $range -] bottom top
     if {$bottom ni $allowed || $top ne "TopMetal1"} {
         lappend failures "$label layers $range, expected Metal1..TopMetal1 with TopMetal1 on top"
+    }
+}
+
+set tech [[ord::get_db] getTech]
+foreach {label bottom top} [list signal [$block getMinRoutingLayer] [$block getMaxRoutingLayer] \
+                                 clock  [$block getMinLayerForClock] [$block getMaxLayerForClock]] {
+    set names {}
+    foreach level [list $bottom $top] {
+        set layer [$tech findRoutingLayer $level]
+        lappend names [expr {$layer eq "NULL" ? "none" : [$layer getName]}]
+    }
+    if {[lindex $names 0] ni $allowed || [lindex $names 1] ne "TopMetal1"} {
+        lappend failures "database $label layers [join $names -], expected Metal1..TopMetal1 with TopMetal1 on top"
     }
 }
 
@@ -251,6 +266,226 @@ if {$scan == 0} {
 if {[llength $plain]} {
     lappend failures "[llength $plain] flops without scan, first [lindex $plain 0]"
 }
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+# Each chain is traced in the netlist from scan_in through buffers, SCD and Q
+# to scan_out, and held to the specification's targets and to the chain
+# report that the stitch wrote. A flop's domain is the clock at its clock
+# pin, from the timer.
+set chains_wanted    28
+set max_chain_length 300
+
+define_corners {*}$corners
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+}
+read_sdc constraints/fmux.sdc
+
+set domain_of {}
+foreach clock {clk_samp clk_cell pclk tclk} {
+    foreach register [all_registers -clock $clock -edge_triggered] {
+        dict lappend domain_of [sta::sta_to_db_inst $register] $clock
+    }
+}
+
+proc is_buffer {inst} {
+    return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc is_first_stage {inst} {
+    return [expr {[string match *sync_meta* [$inst getName]] || [string match *reset_meta* [$inst getName]]}]
+}
+
+# The scan inputs and output ports that a net reaches through buffers
+proc scan_loads {net} {
+    set found   {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set pin  [[$iterm getMTerm] getName]
+            if {$pin eq "SCD"} {
+                lappend found $inst
+            } elseif {$pin eq "A" && [is_buffer $inst] && [[$inst findITerm X] getNet] ne "NULL"} {
+                lappend pending [[$inst findITerm X] getNet]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[string match {scan_out\[*\]} [$bterm getName]]} {
+                lappend found $bterm
+            }
+        }
+    }
+    return $found
+}
+
+# The input port that drives a net through buffers, or none. The answer is
+# kept for each net, because the enable nets have thousands of pins.
+set source_of {}
+proc source_port {net} {
+    global source_of
+    if {![dict exists $source_of $net]} {
+        dict set source_of $net [trace_source $net]
+    }
+    return [dict get $source_of $net]
+}
+
+proc trace_source {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![is_buffer $driver]} {
+            return none
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return none
+}
+
+set traced      {}
+set on_chain    {}
+set chain_count 0
+foreach bterm [$block getBTerms] {
+    if {![string match {scan_in\[*\]} [$bterm getName]]} {
+        continue
+    }
+    incr chain_count
+    set chain [string range [$bterm getName] 8 end-1]
+    set flops {}
+    set end   none
+    set net   [$bterm getNet]
+    while {$net ne "NULL" && [llength $flops] <= 2 * $max_chain_length} {
+        set loads [scan_loads $net]
+        if {[llength $loads] != 1} {
+            lappend failures "chain $chain forks or stops after [llength $flops] flops ([llength $loads] scan loads)"
+            break
+        }
+        set load [lindex $loads 0]
+        if {[string match *dbBTerm* $load]} {
+            set end [$load getName]
+            break
+        }
+        lappend flops $load
+        set net [[$load findITerm Q] getNet]
+    }
+    if {$end ne "scan_out\[$chain\]"} {
+        lappend failures "chain $chain from [$bterm getName] ends on $end, not scan_out\[$chain\]"
+    }
+
+    set domains [lsort -unique [concat {*}[lmap inst $flops {
+        expr {[dict exists $domain_of $inst] ? [dict get $domain_of $inst] : "none"}
+    }]]]
+    if {[llength $domains] != 1 || $domains eq "none"} {
+        lappend failures "chain $chain has clock domains {$domains}, not exactly one"
+    }
+    if {[llength $flops] > $max_chain_length} {
+        lappend failures "chain $chain has [llength $flops] flops, more than $max_chain_length"
+    }
+    if {[llength $flops] && [is_first_stage [lindex $flops end]]} {
+        lappend failures "chain $chain ends on the synchronizer first stage [[lindex $flops end] getName]"
+    }
+    foreach inst $flops {
+        if {[dict exists $on_chain $inst]} {
+            lappend failures "flop [$inst getName] lies on chains [dict get $on_chain $inst] and $chain"
+        }
+        dict set on_chain $inst $chain
+        set enable [source_port [[$inst findITerm SCE] getNet]]
+        if {$enable ne "scan_en"} {
+            lappend failures "flop [$inst getName] of chain $chain takes SCE from $enable, not scan_en"
+        }
+    }
+    set first [expr {[llength $flops] ? [[lindex $flops 0] getName] : "none"}]
+    set last  [expr {[llength $flops] ? [[lindex $flops end] getName] : "none"}]
+    dict set traced $chain [list [join $domains ,] [llength $flops] $first $last]
+}
+if {$chain_count != $chains_wanted} {
+    lappend failures "$chain_count scan chains, the specification's number is $chains_wanted"
+}
+
+# Every scan flop outside the clock controllers is chained, and the
+# controllers' own flops hold SCE low.
+set tie_low   [[ord::get_db] findMaster sg13g2_tielo]
+set unchained 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [dict exists $on_chain $inst]} {
+        continue
+    }
+    set name       [$inst getName]
+    set controller [expr {([string match u_occ_* $name] || [string match u_pclk_gate.* $name]) &&
+                          ![string match *.u_capture_enable $name]}]
+    set enable     [[$inst findITerm SCE] getNet]
+    set tied       0
+    if {$enable ne "NULL"} {
+        foreach iterm [$enable getITerms] {
+            if {[[$iterm getInst] getMaster] eq $tie_low} {
+                set tied 1
+            }
+        }
+    }
+    if {!$controller || !$tied} {
+        incr unchained
+        if {$unchained <= 5} {
+            lappend failures "scan flop $name is on no chain and its SCE is not tied low"
+        }
+    }
+}
+if {$unchained > 5} {
+    lappend failures "[expr {$unchained - 5}] more scan flops off the chains"
+}
+
+# Chains of one domain are balanced to within two flops, since a synchronizer
+# pair is kept whole.
+set lengths {}
+dict for {chain entry} $traced {
+    dict lappend lengths [lindex $entry 0] [lindex $entry 1]
+}
+dict for {domain counts} $lengths {
+    if {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] > 2} {
+        lappend failures "chains of $domain are unbalanced: $counts"
+    }
+}
+
+# chain report against the netlist
+set report_file $build/reports/scan_chains.txt
+if {![file exists $report_file]} {
+    lappend failures "no chain report $report_file"
+} else {
+    set reported {}
+    set handle [open $report_file]
+    gets $handle
+    # Split on blanks: netlist names carry backslashes that a Tcl list would
+    # read as escapes.
+    while {[gets $handle line] >= 0} {
+        set fields [regexp -all -inline {\S+} $line]
+        dict set reported [lindex $fields 0] [lrange $fields 1 end]
+    }
+    close $handle
+    if {[dict size $reported] != [dict size $traced]} {
+        lappend failures "the chain report lists [dict size $reported] chains, the netlist has [dict size $traced]"
+    }
+    dict for {chain entry} $traced {
+        if {![dict exists $reported $chain] || [dict get $reported $chain] ne $entry} {
+            lappend failures "chain $chain in the netlist ($entry) differs from the chain report"
+        }
+    }
+}
+puts "scan chains $chain_count, [dict size $on_chain] flops chained"
 
 # -----------------------------------------------------------------------------
 # Verdict

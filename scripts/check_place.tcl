@@ -35,14 +35,13 @@ foreach line [split $messages \n] {
     }
 }
 
-# Scan inputs stay open until the chains are stitched; they are counted
-# apart so that the report stays short. check_setup also lists endpoints fed
-# only by an input under set_max_delay, which the timer does bound, so each
-# listed pin is confirmed by a path search.
+# check_setup also lists endpoints fed only by an input under set_max_delay,
+# which the timer does bound, so each listed pin is confirmed by a path
+# search. Scan inputs count like any other endpoint: the chains are stitched
+# by now.
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set setup_report [split [string trim [sta::redirect_string_end]] \n]
-set scan_inputs   0
 set unconstrained {}
 set warning       ""
 foreach line $setup_report {
@@ -57,8 +56,6 @@ foreach line $setup_report {
         }
     } elseif {![string match "*unconstrained endpoint*" $warning]} {
         lappend failures "$mode:   $line"
-    } elseif {[string match */SCD $line] || [string match */SCE $line]} {
-        incr scan_inputs
     } else {
         sta::redirect_string_begin
         report_checks -to [get_pins $line] -format end
@@ -66,9 +63,6 @@ foreach line $setup_report {
             lappend unconstrained $line
         }
     }
-}
-if {$scan_inputs} {
-    lappend failures "$mode: $scan_inputs scan inputs of unstitched scan flops are unconstrained"
 }
 if {[llength $unconstrained]} {
     lappend failures "$mode: [llength $unconstrained] unconstrained endpoints, first [lrange $unconstrained 0 9]"
