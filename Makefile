@@ -123,3 +123,33 @@ check-floorplan: $(BUILD)/3_place.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# -----------------------------------------------------------------------------
+# Tests and CI
+# -----------------------------------------------------------------------------
+
+.PHONY: ci ci-rtl ci-flow test-python occ-sim reset-xcheck bench early
+
+test-python:
+	python3 -m pytest -q tests
+
+occ-sim:
+	BUILD_DIR=$(BUILD)/occtest tests/occ/run.sh
+
+reset-xcheck:
+	BUILD_DIR=$(BUILD)/reset_xcheck scripts/reset_xcheck
+
+# signoff's own checks of the sources; its verdict is its last line
+bench:
+	signoff run signoff/fmux.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-bench
+
+early: $(BUILD)/3_1_global_place.odb
+	signoff run signoff/fmux.toml --early $(BUILD)/3_1_global_place.odb --out $(BUILD)/signoff-early
+
+ci-rtl: test-python occ-sim reset-xcheck bench
+
+ci-flow: ci-place early
+
+# The sources' checks and the flow run side by side.
+ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-rtl ci-flow

@@ -81,6 +81,7 @@ module fmux_smp_in #(
         for (k = 0; k < CHANNELS; k = k + 1) begin : channel
 
             reg  [255:0] storage;
+            integer      entry;
             reg  [2:0]   write_pointer;
             reg  [2:0]   read_pointer;
             reg  [3:0]   count;
@@ -124,10 +125,14 @@ module fmux_smp_in #(
                     read_pointer  <= 3'd0;
                     count         <= 4'd0;
                 end else begin
-                    if (push) begin
-                        storage[32*write_pointer +: 32] <= bus_data;
-                        write_pointer                   <= write_pointer + 3'd1;
+                    // A decoded write, because a variable part-select on the
+                    // left-hand side does not survive some netlist writers.
+                    for (entry = 0; entry < 8; entry = entry + 1) begin
+                        if (push && (write_pointer == entry))
+                            storage[32*entry +: 32] <= bus_data;
                     end
+                    if (push)
+                        write_pointer <= write_pointer + 3'd1;
                     if (pop)
                         read_pointer <= read_pointer + 3'd1;
                     if (push & ~pop)
