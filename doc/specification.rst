@@ -213,20 +213,21 @@ The table words are words 512 to 1023 of the symbol buffer, addressed 0 to
 511 over APB. Software writes them from the T2 standard while the channel
 is stopped.
 
-====== ======== ===========================================================
-Words  Entries  Content
-====== ======== ===========================================================
-0-95   384      P1 carrier gaps, four 8-bit gaps a word, entry 4w+b in byte b
-96-97  64       S1 pattern, bit i in word 96 + i/32, bit i mod 32
-98-105 256      S2 pattern, bit i in word 98 + i/32, bit i mod 32
-106-191 2752    PN chips, chip l in word 106 + l/32, bit l mod 32
-192-511 640     continual-pilot gaps, two 16-bit gaps a word, entry 2w+h in half h
-====== ======== ===========================================================
+======= ======== ===========================================================
+Words   Entries  Content
+======= ======== ===========================================================
+0-95    384      P1 carrier gaps, four 8-bit gaps a word, entry 4w+b in byte b
+96-97   64       S1 pattern, bit i in word 96 + i/32, bit i mod 32
+98-105  256      S2 pattern, bit i in word 98 + i/32, bit i mod 32
+106-191 2752     PN chips, chip l in word 106 + l/32, bit l mod 32
+192-511 640      continual-pilot gaps, two 16-bit gaps a word, entry 2w+h in half h
+======= ======== ===========================================================
 
 The continual-pilot list is c(0) = h(0), c(j) = c(j-1) + h(j), and ends at
-the first gap of 0. Up to 640 positions fit, which holds the continual
-pilots of every FFT size and pilot pattern of the standard. The PN table
-holds 2752 chips, more than the standard's 2624.
+the first gap of 0, or after 640 entries. The PN table holds 2752 chips,
+more than the 2624 of the standard's PN sequence. The bound of 640
+continual pilots has not yet been compared with the largest set of the
+standard (the 32K mode), whose tables the repository does not hold.
 
 7 Sample path
 =============
