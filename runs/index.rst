@@ -19,4 +19,6 @@ r01   synthesis, CHANNELS = 4      95f7565 -         -         -       -        
 r02   synthesis, CHANNELS = 3      95f7565 -         -         -       -        -     2,605,829   r02_channel_count.rst
 r03   synthesis, shared, C = 4     1da6849 -         -         -       -        -     3,046,235   r02_channel_count.rst
 r04   synthesis, shared, C = 3     1da6849 -         -         -       -        -     2,335,010   r02_channel_count.rst
+r05   placement, C = 3             ff02d96 +0.76     0         -0.15   0        -     2,085,914   r05_placement.rst
+r06   placement, stitched, C = 3   9cadb98 +0.64     0         -0.12   0        -     2,098,236   r05_placement.rst
 ===== ============================ ======= ========= ========= ======= ======== ===== =========== ================================

@@ -1,0 +1,82 @@
+# FMUX
+
+The FMUX is the frame and FEF multiplexer of a multichannel DVB-T2 exciter
+for SFN transmitters, built in IHP SG13G2. It maps each channel's cells onto
+OFDM carriers with their pilots, passes them to the IFFT, builds the P1
+symbol from the IFFT's samples, fills FEF parts with noise, and sends one
+complex sample per channel every 12 cycles of the 109.714 MHz sample clock,
+in step with the SFN strobe. It has three channels and six SRAM macros, and
+is timed in three modes (func, shift, capture). The design is not signed
+off.
+
+![Placed layout](doc/layout.png)
+
+The picture is the placed design of run r06.
+
+## Targets and results
+
+The table compares the statement of work's targets with the latest
+measured figures. Figures of the layout are from placement with ideal
+clocks until the routed design is signed off.
+
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| clk_samp setup, slow corner, func and capture | 9.1146 ns | +0.64 ns WNS after placement | r06 | 9cadb98 |
+| clk_cell setup, slow corner, func and capture | 10.0 ns | +1.22 ns WNS after placement | r06 | 9cadb98 |
+| Hold, fast corner | 50 ps uncertainty | not measured on a built tree | - | - |
+| Clock insertion | at most 3.5 ns | not measured on the committed flow | - | - |
+| Skew in each fast domain | at most 0.6 ns | not measured on the committed flow | - | - |
+| Scan chains | at most 300 flops | 28 chains, at most 286 flops | r06 | 9cadb98 |
+| SFN strobe to first P1 sample | at most 12 cycles | 4 cycles | s01 | 9cadb98 |
+| Sample interval after the first superframe | 12 and 12 cycles | 12 and 12 | s01 | 9cadb98 |
+| Outline | 4:3, 52% utilization | 2368.8 x 1776.6 um, 51.9% at the floorplan | r06 | 9cadb98 |
+| Routing layers | Metal1 to TopMetal1, TopMetal2 power | set in the flow; not routed yet | - | - |
+| Static IR drop | at most 3% per rail | not measured | - | - |
+| Cell count | about 31,000 (estimate) | 43,167 logic cells at CHANNELS = 3 | r04 | 1da6849 |
+| Bench coverage | 90% of lines and branches | 97.6% and 97.9% | s01 | 9cadb98 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 19 of 30, and 17 of 20 | s01 | 9cadb98 |
+
+The runs are listed in runs/index.rst; run s01 is signoff's bench,
+coverage and mutant checks (runs/s01_source_checks.rst).
+
+## Tools
+
+The project needs the machine's `signoff` command, which is the project's
+sign-off; OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
+read_slang, Verilator, Icarus Verilog 13, KLayout, Python 3 with pytest,
+and the IHP SG13G2 kit in `$PDK_ROOT`. `.ci/run` installs pytest.
+
+## Use
+
+The test command is
+
+    make ci
+
+It runs the model and table tests, the clock-controller acceptance
+simulation, the four-state reset check, signoff's lock, design, bench and
+mutant checks, and the flow through global placement with the placement
+and floorplan checks and `signoff run --early`. Other targets:
+
+| Target | Result |
+|---|---|
+| `make synth` | synthesized netlist, build/fmux/1_synth.v |
+| `make place` | placed database with stitched scan chains, reports and picture |
+| `make occ-sim` | controller acceptance simulation |
+| `make reset-xcheck` | four-state reset simulation |
+
+`build/` is where everything is built; it may be a link to a cache folder.
+A stage reruns only when the content of its inputs changes.
+
+## Status
+
+Closed: specification, interface and review table in doc/, reference
+model, RTL at full size, the self-checking bench (ten runs), the
+controllers' acceptance simulation, the four-state reset check, constraints
+for the three modes, and the flow through detailed placement with stitched
+scan chains.
+
+Open: clock tree, routing, GDS and the full sign-off run are not in the
+committed flow yet, so no slack with a built tree, no hold, insertion,
+skew, IR drop, DRC or LVS figure is claimed. Each open item is listed in
+signoff/pending. Flat timing across a hierarchy does not apply, because
+the block has one level.
