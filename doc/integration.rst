@@ -1,0 +1,71 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst        Notes for the chip integration of the FMUX
+.. ----------------------------------------------------------------------------
+
+=========================
+FMUX integration notes
+=========================
+
+1 Block
+=======
+
+The FMUX is one hard block, top module ``fmux``, with CHANNELS = 3 and
+28 scan chains. Its outline is a 4:3 rectangle of 2368.8 by 1776.6 um
+(run r06 of the run table). Signals use Metal1 to TopMetal1. The block's
+power grid ends in TopMetal2 straps across the block (8 um wide, 6 um
+apart in pairs, 100.8 um pitch), which are its supply pins and where the
+chip's grid joins it.
+
+2 Pins
+======
+
+The pins are placed by edge, as listed below. The flow places them by
+their names' prefixes, so the order within an edge follows the port's bit
+order.
+
+======= ================================================================
+Edge    Ports
+======= ================================================================
+West    cell_valid, cell_ready, cell_chan, cell_type, cell_first, cell_data
+North   ifft_car_* above the symbol buffers, ifft_smp_* above the P1 buffers
+East    up_valid, up_data, in channel order
+South   APB at the centre, sfn_strobe, test_mode, scan_en, scan_in and
+        scan_out by chain
+SW      clk_samp and clk_cell at the corner, then tclk, pclk, rst_samp_n,
+        rst_cell_n and presetn
+======= ================================================================
+
+3 Clocks and resets
+===================
+
+The block expects four clocks at its pins: clk_samp (109.714 MHz),
+clk_cell (100 MHz), pclk and tclk (25 MHz). The three functional clocks are
+asynchronous to one another. Every reset is active low, must be held for
+at least 500 ns with its clocks running, and is synchronized inside the
+block on both edges. Both fast clocks must also run throughout test mode.
+
+4 Constraints
+=============
+
+constraints/fmux.sdc serves every mode. The mode is chosen by the Tcl or
+environment variable SIGNOFF_MODE (func, shift or capture). The port
+budgets are counted from the mean clock arrival at the block's registers
+through ``at_mean_arrival``, so the integrator's budgets match the block's
+once its clock tree is built. The crossings between the functional clocks
+are bounded with set_max_delay, not cut.
+
+5 Test
+======
+
+In test mode the clock controllers take over the fast clocks. A pattern
+sets exactly one capture-enable flop (chain 0, three flops) and must keep
+the tester times of the FMUX specification, section 9.3. Chains 1 to 11
+are clocked by clk_cell's controller, 12 to 16 by the pclk test gate and
+17 to 27 by clk_samp's controller, all on tclk during shift.
+
+6 Hand-off views
+================
+
+The hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF and
+SDC) are not built yet, because the committed flow ends at detailed
+placement. They will come from ``make`` targets of the same Makefile.
