@@ -141,7 +141,7 @@ reset-xcheck:
 
 # signoff's own checks of the sources; its verdict is its last line
 bench:
-	signoff run signoff/fmux.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-bench
+	signoff run signoff/fmux.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
 
 early: $(BUILD)/3_1_global_place.odb
 	signoff run signoff/fmux.toml --early $(BUILD)/3_1_global_place.odb --out $(BUILD)/signoff-early

@@ -53,8 +53,8 @@ The test command is
     make ci
 
 It runs the model and table tests, the clock-controller acceptance
-simulation, the four-state reset check, signoff's lock, design, bench and
-mutant checks, and the flow through global placement with the placement
+simulation, the four-state reset check, signoff's lock, design, bench,
+coverage and mutant checks, and the flow through global placement with the placement
 and floorplan checks and `signoff run --early`. Other targets:
 
 | Target | Result |
