@@ -149,7 +149,10 @@ early: $(BUILD)/3_1_global_place.odb
 ci-rtl: test-python occ-sim reset-xcheck bench
 
 ci-flow: ci-place early
+	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(BUILD)/3_1_global_place.odb
 
 # The sources' checks and the flow run side by side.
 ci:
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-rtl ci-flow
+
+include flow/checks.mk

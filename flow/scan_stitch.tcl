@@ -263,7 +263,8 @@ foreach inst $unscanned {
     lassign [unit_location [list $inst]] x y
     set tie [add_cell $scan_tie scan_tie_$index $x $y]
     incr index
-    set net [odb::dbNet_create $block [$tie getName]]
+    # The net's name differs from the cell's, so that written netlists stay legal.
+    set net [odb::dbNet_create $block "[$tie getName]_low"]
     [$tie findITerm L_LO] connect $net
     [$inst findITerm SCD] connect $net
     [$inst findITerm SCE] connect $net
