@@ -63,6 +63,8 @@ and floorplan checks and `signoff run --early`. Other targets:
 | `make place` | placed database with stitched scan chains, reports and picture |
 | `make occ-sim` | controller acceptance simulation |
 | `make reset-xcheck` | four-state reset simulation |
+| `make scan-sim` | shift simulation through every chain of a database |
+| `make tm2-spacing` | TopMetal2 spacing (TM2.bR) of a GDS |
 
 `build/` is where everything is built; it may be a link to a cache folder.
 A stage reruns only when the content of its inputs changes.
