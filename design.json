@@ -88,7 +88,8 @@
       "+test=reset_all +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=table +seed=8",
       "+test=cfgchange +seed=9",
-      "+test=bias +seed=10"
+      "+test=bias +seed=10",
+      "+test=scan +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

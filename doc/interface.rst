@@ -74,7 +74,9 @@ idle never blocks another.
 The block lowers cell_ready[k] while channel k is disabled, while the
 clk_cell domain is in reset and while the channel's cell FIFO is full. It
 lowers ifft_smp_ready[k] while the clk_samp domain is in reset and while the
-channel's sample FIFO is full. A P1 sample does not use FIFO space. A
+channel's sample FIFO is full, and for two cycles around each read of the
+channel's P1 buffer, which keeps bus writes off the buffer's read cycles.
+A P1 sample does not use FIFO space. A
 disabled or out-of-step channel keeps its ready bit and discards what it
 takes. The
 block offers a carrier word of channel k only when the ring holds one.

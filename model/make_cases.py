@@ -64,15 +64,16 @@ class Case:
 def workload_case():
     return Case(
         name="workload",
-        summary="Three channels at 1K, 2K and 8K with FEF parts at different times.",
+        summary="Three channels at 1K, 2K and 8K with FEF parts at different times, five T2 frames "
+                "on the 1K channel and an FEF interval without FEF parts on the 2K channel.",
         seed=1,
-        sf_period=8000,
+        sf_period=11600,
         periods=2,
         channels=[
-            ChannelConfig(carriers=853, dx=3, dy=4, p2_step=3, n_p2=2, n_data=2, n_t2=2,
-                          fef_interval=1, frame_len=1100, fef_len=500, noise_gain=0x5000),
+            ChannelConfig(carriers=853, dx=3, dy=4, p2_step=3, n_p2=1, n_data=1, n_t2=5,
+                          fef_interval=2, frame_len=150, fef_len=250, noise_gain=0x5000),
             ChannelConfig(carriers=1705, dx=6, dy=2, p2_step=3, n_p2=1, n_data=2, n_t2=2,
-                          fef_interval=2, frame_len=1300, fef_len=700, noise_gain=0x8000),
+                          fef_interval=1, frame_len=1300, fef_len=0, noise_gain=0x8000),
             ChannelConfig(carriers=6817, dx=24, dy=2, p2_step=3, n_p2=1, n_data=1, n_t2=2,
                           fef_interval=2, frame_len=1700, fef_len=400, noise_gain=0xFFFF),
         ])

@@ -163,6 +163,11 @@ module fmux_tb;
 
     longint         samp_cycle  = 0;
 
+    // The test-mode run stops pclk and tclk and drives every port itself.
+    bit             pclk_free   = 1'b1;
+    bit             tclk_free   = 1'b1;
+    bit             test_manual = 1'b0;
+
     function automatic int unsigned rnd();
         rng_state = rng_state ^ (rng_state << 13);
         rng_state = rng_state ^ (rng_state >> 17);
@@ -660,6 +665,32 @@ module fmux_tb;
                            "channel register reset value");
     endtask
 
+    // Every configuration register of every channel, written with a pattern and its inverse and
+    // read back after all of them were written, then returned to reset values. No load is made.
+    function automatic logic [31:0] register_pattern(int index, int pass);
+        logic [31:0] value;
+        value = 32'h9E3779B9 * (index + 1) ^ 32'h5A5AC3C3;
+        return pass == 0 ? value : ~value;
+    endfunction
+
+    task automatic check_register_patterns();
+        logic [11:0] registers [$];
+        registers.push_back(REG_CTRL);
+        registers.push_back(REG_SF_PERIOD);
+        for (int k = 0; k < CHANNELS; k++)
+            for (int offset = 0; offset <= int'(OFS_TABLE_ADDR); offset += 4)
+                registers.push_back(channel_reg(k, 12'(offset)));
+        for (int pass = 0; pass < 2; pass++) begin
+            foreach (registers[i])
+                apb_write(registers[i], register_pattern(i, pass));
+            foreach (registers[i])
+                apb_expect(registers[i], field_mask(registers[i]), register_pattern(i, pass), "register read-back");
+        end
+        foreach (registers[i])
+            apb_write(registers[i], 32'd0);
+        check_reset_values();
+    endtask
+
     // =========================================================================
     // West source of cells
     // =========================================================================
@@ -707,7 +738,7 @@ module fmux_tb;
         return 1'b1;
     endfunction
 
-    always @(negedge clk_cell) begin : west_source
+    always @(negedge clk_cell) if (!test_manual) begin : west_source
         logic [CHANNELS-1:0] ready;
         int                  chosen;
         int                  options [$];
@@ -988,7 +1019,7 @@ module fmux_tb;
         return 1'b1;
     endfunction
 
-    always @(negedge clk_samp) begin : ifft_standin
+    always @(negedge clk_samp) if (!test_manual) begin : ifft_standin
         logic [CHANNELS-1:0] ready;
         logic [CHANNELS-1:0] car_ready_next;
         int                  chosen;
@@ -1783,10 +1814,13 @@ module fmux_tb;
         // alone, mid-traffic, minimum length; the scheduler runs on
         apb_write(channel_reg(0, OFS_TABLE_ADDR), 0);
         #(rnd_range(0, 9999) / 1000.0);
+        // The clk_cell shadows return to 0, so cell_ready stays low until the next load.
         pulse_resets(1'b1, 1'b0, 1'b0, RESET_MIN_NS);
+        cell_off_checked = '1;
         access_after_fast_reset(1'b0, channel_reg(0, OFS_TABLE_DATA), 0, table_word[0][0], "rst_cell_n");
         apb_expect(REG_STATUS, 32'h3, 32'h0, "STATUS in-reset bits after rst_cell_n");
         check_config_readback(0, '1);
+        cell_off_checked = '0;
         apb_write(REG_CFG_LOAD, 1);
         wait_load_done("after rst_cell_n");
         sources_resume(1'b0, 1'b0);
@@ -2060,6 +2094,7 @@ module fmux_tb;
         apb_expect(REG_UNMAPPED, 32'hFFFFFFFF, 32'd0, "unmapped address");
         apb_write(REG_UNMAPPED, 32'hFFFFFFFF);
         apb_expect(REG_UNMAPPED, 32'hFFFFFFFF, 32'd0, "unmapped address after a write");
+        check_register_patterns();
         load_config(0, first_mask, 1 << late, 1'b1, 1'b1);
         cell_off_checked = 1 << late;
         smp_hold[late]   = 1'b1;
@@ -2083,10 +2118,14 @@ module fmux_tb;
         end
         apb_expect(channel_reg(late, OFS_TABLE_ADDR), 32'h1FF, 32'd0, "TABLE_ADDR after 512 reads");
 
-        // enable it; it starts at the next superframe
+        // Enable it with a second load written while the first is busy, which waits for it. The
+        // channel starts at the next superframe.
         apb_write(REG_CTRL, cfg(0, REG_CTRL));
         cell_off_checked = '0;
         apb_write(REG_CFG_LOAD, 1);
+        apb_transfer(1'b1, REG_CFG_LOAD, 1, data, error, waits);
+        if (error || waits == 0)
+            fail($sformatf("CFG_LOAD written while a load is busy: apb_pslverr %0d after %0d wait states", error, waits));
         wait_load_done("enable");
         bench_enable       = cfg(0, REG_CTRL);
         samp_enable        = bench_enable;
@@ -2094,13 +2133,19 @@ module fmux_tb;
         ch_mode[late]      = CH_OUT;
         ch_pending[late]   = 0;
 
-        // table reads and same-value writes while the mappers run
+        // Table reads of channels 0 and 1 in turn, and same-value writes, while the mappers write
+        // their rings, so that table reads and ring writes meet on port A.
         apb_write(channel_reg(0, OFS_TABLE_ADDR), 0);
+        apb_write(channel_reg(1, OFS_TABLE_ADDR), 0);
         for (int i = 0; i < TABLE_WORDS; i++) begin
-            apb_read(channel_reg(0, OFS_TABLE_DATA), data);
-            if (table_known[0][i] && data !== table_word[0][i])
-                fail($sformatf("running channel 0 table word %0d reads 0x%08h, expected 0x%08h", i, data,
-                               table_word[0][i]));
+            int k;
+            int word;
+            k    = i % 2;
+            word = i / 2;
+            apb_read(channel_reg(k, OFS_TABLE_DATA), data);
+            if (table_known[k][word] && data !== table_word[k][word])
+                fail($sformatf("running channel %0d table word %0d reads 0x%08h, expected 0x%08h", k, word, data,
+                               table_word[k][word]));
         end
         apb_write(channel_reg(0, OFS_TABLE_ADDR), 0);
         for (int i = 0; i < 96; i++)
@@ -2207,6 +2252,265 @@ module fmux_tb;
     endtask
 
     // =========================================================================
+    // Test mode
+    // =========================================================================
+
+    // Outputs of clk_samp, clk_cell and pclk flops. In test mode they may change only on a rising
+    // edge of tclk, because every domain runs on tclk in shift and none gets a clock in a capture
+    // whose capture-enable flops are clear.
+    wire [3*CHANNELS+2+32+1+32*CHANNELS+32+2-1:0] flop_outputs = {
+        cell_ready, ifft_car_valid, ifft_car_chan, ifft_car_data, ifft_smp_ready, up_valid, up_data,
+        apb_prdata, apb_pready, apb_pslverr};
+
+    bit  test_watch    = 1'b0;
+    real tclk_rise_ns  = -1.0;
+    int  tclk_pulses   = 0;
+
+    always @(flop_outputs) begin
+        if (test_watch && $realtime != tclk_rise_ns)
+            fail($sformatf("an output changes %0.3f ns after the last rising edge of tclk", $realtime - tclk_rise_ns));
+    end
+
+    // One tclk pulse of 20 ns in a 40 ns period. Edges stay 2.5 ns away from clk_cell edges, so
+    // an output that moves with clk_cell is never mistaken for one that moves with tclk.
+    task automatic tclk_pulse();
+        #10.0;
+        @(posedge clk_cell);
+        #2.5;
+        tclk_rise_ns = $realtime;
+        tclk         = 1'b1;
+        tclk_pulses++;
+        #20.0;
+        tclk = 1'b0;
+    endtask
+
+    // APB transfer clocked by tclk in shift. Signals change while tclk is low.
+    task automatic tclk_apb(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, output int waits);
+        apb_psel    = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite  = write;
+        apb_paddr   = address;
+        apb_pwdata  = wdata;
+        tclk_pulse();
+        apb_penable = 1'b1;
+        waits = 0;
+        while (apb_pready !== 1'b1) begin
+            tclk_pulse();
+            waits++;
+            if (waits > 200)
+                fail($sformatf("APB %s of 0x%03h on tclk never completes", write ? "write" : "read", address));
+        end
+        rdata = apb_prdata;
+        error = apb_pslverr;
+        tclk_pulse();
+        apb_psel    = 1'b0;
+        apb_penable = 1'b0;
+    endtask
+
+    task automatic tclk_write(input logic [11:0] address, input logic [31:0] data);
+        logic [31:0] rdata;
+        bit          error;
+        int          waits;
+        tclk_apb(1'b1, address, data, rdata, error, waits);
+        if (error)
+            fail($sformatf("APB write to 0x%03h on tclk ends with apb_pslverr", address));
+    endtask
+
+    task automatic tclk_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                               input string what);
+        logic [31:0] rdata;
+        bit          error;
+        int          waits;
+        tclk_apb(1'b0, address, 0, rdata, error, waits);
+        if (error || (rdata & mask) !== (expected & mask))
+            fail($sformatf("%s: 0x%03h reads 0x%08h (apb_pslverr %0d) on tclk, expected 0x%08h under mask 0x%08h",
+                           what, address, rdata, error, expected, mask));
+    endtask
+
+    // A cell of channel 0 on the west port for the next edge
+    task automatic offer_cell(input bit first);
+        cell_valid = 1'b1;
+        cell_chan  = 2'd0;
+        cell_first = first;
+        cell_type  = 2'd0;
+        cell_data  = rnd();
+    endtask
+
+    task automatic west_idle();
+        cell_valid = 1'b0;
+        cell_first = 1'b0;
+    endtask
+
+    // Capture window with no capture enable set: scan_en low for 160 ns, one tclk pulse inside it,
+    // tclk low 40 ns around the fall of scan_en, 80 ns before and 100 ns after its rise. An APB
+    // write, a cell and a carrier bus ready for every channel wait at the ports throughout, so that
+    // any domain that sees a clock changes an output or a register.
+    task automatic capture_window(input logic [31:0] period_value, input string what);
+        logic [$bits(flop_outputs)-1:0] held;
+        held = flop_outputs;
+        apb_psel       = 1'b1;
+        apb_penable    = 1'b1;
+        apb_pwrite     = 1'b1;
+        apb_paddr      = REG_SF_PERIOD;
+        apb_pwdata     = ~period_value;
+        offer_cell(1'b0);
+        ifft_car_ready = '1;
+        #40.0;
+        scan_en = 1'b0;
+        #40.0;
+        tclk_rise_ns = $realtime;
+        tclk = 1'b1;
+        tclk_pulses++;
+        #20.0;
+        tclk = 1'b0;
+        #100.0;
+        scan_en = 1'b1;
+        #30.0;
+        if (flop_outputs !== held)
+            fail($sformatf("outputs change in a capture with no capture enable (%s)", what));
+        apb_psel       = 1'b0;
+        apb_penable    = 1'b0;
+        ifft_car_ready = '0;
+        west_idle();
+        #70.0;
+    endtask
+
+    task automatic tclk_load(input string what);
+        logic [31:0] data;
+        bit          error;
+        int          waits;
+        data = 32'd3;
+        for (int i = 0; i < 20 && data[1:0] != 2'd0; i++)
+            tclk_apb(1'b0, REG_STATUS, 0, data, error, waits);
+        tclk_write(REG_CFG_LOAD, 1);
+        data = 32'd1;
+        for (int i = 0; i < 20 && data[0]; i++)
+            tclk_apb(1'b0, REG_CFG_LOAD, 0, data, error, waits);
+        if (data[0])
+            fail($sformatf("CFG_LOAD stays busy in shift (%s)", what));
+        repeat (2) tclk_pulse();
+    endtask
+
+    // shift and capture on tclk, resets straight from the pins
+    task automatic run_scan();
+        logic [31:0] data;
+        bit          error;
+        int          waits;
+        int          first_capture;
+        test_manual = 1'b1;
+        pclk_free   = 1'b0;
+        tclk_free   = 1'b0;
+        scan_in     = '0;
+
+        // test mode entered while the resets are held
+        #200.0;
+        test_mode = 1'b1;
+        #100.0;
+        scan_en = 1'b1;
+        #100.0;
+        repeat (4) tclk_pulse();
+        $asserton;
+
+        // Resets end between tclk edges. Every domain leaves reset on its pin in test mode, so the
+        // first tclk edge sets the sample ready bits.
+        #5.0;
+        rst_samp_n = 1'b1;
+        rst_cell_n = 1'b1;
+        presetn    = 1'b1;
+        test_watch = 1'b1;
+        tclk_pulse();
+        if (ifft_smp_ready !== '1)
+            fail($sformatf("ifft_smp_ready %b after the first tclk edge out of reset", ifft_smp_ready));
+        if (cell_ready !== '0 || ifft_car_valid !== 1'b0 || up_valid !== 1'b0)
+            fail("cell_ready, ifft_car_valid or up_valid high out of reset");
+        repeat (6) tclk_pulse();
+
+        // registers written and read back on tclk, with pclk stopped
+        tclk_expect(REG_ID, 32'hFFFFFFFF, ID_VALUE, "ID in shift");
+        tclk_expect(REG_STATUS, 32'h3, 32'h0, "STATUS in-reset bits in shift");
+        tclk_write(REG_SF_PERIOD, 32'h0000_1234);
+        tclk_write(channel_reg(2, OFS_AMP_SP_CP), 32'h1357_2468);
+        tclk_write(REG_CTRL, 32'hFFFF_FFFF);
+        tclk_expect(REG_SF_PERIOD, field_mask(REG_SF_PERIOD), 32'h0000_1234, "SF_PERIOD in shift");
+        tclk_expect(channel_reg(2, OFS_AMP_SP_CP), field_mask(channel_reg(2, OFS_AMP_SP_CP)), 32'h1357_2468,
+                    "AMP_SP_CP in shift");
+        tclk_expect(REG_CTRL, field_mask(REG_CTRL), 32'hFFFF_FFFF, "CTRL in shift");
+
+        // a load crosses into clk_cell and clk_samp, both on tclk
+        tclk_load("enable");
+        if (cell_ready !== '1)
+            fail($sformatf("cell_ready %b after enabling every channel in shift", cell_ready));
+
+        // Channel 0's sample FIFO is filled, then rst_samp_n alone is pulsed at its pin. The FIFO
+        // restarts empty, so every ready bit is high after the first tclk edge out of reset.
+        ifft_smp_valid = 1'b1;
+        ifft_smp_chan  = 2'd0;
+        ifft_smp_p1    = 1'b1;
+        ifft_smp_first = 1'b1;
+        ifft_smp_data  = rnd();
+        tclk_pulse();
+        ifft_smp_p1    = 1'b0;
+        ifft_smp_first = 1'b0;
+        for (int i = 0; i < 40 && ifft_smp_ready[0] === 1'b1; i++) begin
+            ifft_smp_data = rnd();
+            tclk_pulse();
+        end
+        ifft_smp_valid = 1'b0;
+        repeat (3) tclk_pulse();
+        if (ifft_smp_ready !== 3'b110)
+            fail($sformatf("ifft_smp_ready %b with channel 0's sample FIFO full", ifft_smp_ready));
+        // The reset is asynchronous at the pin, so it acts with tclk held low throughout.
+        test_watch = 1'b0;
+        #5.0;
+        rst_samp_n = 1'b0;
+        #(RESET_MIN_NS);
+        rst_samp_n = 1'b1;
+        test_watch = 1'b1;
+        tclk_pulse();
+        if (ifft_smp_ready !== '1)
+            fail($sformatf("ifft_smp_ready %b after the first tclk edge out of rst_samp_n", ifft_smp_ready));
+        tclk_load("after rst_samp_n");
+
+        // Channel 0 takes its first cell and one more. The first cell waits at the head of the FIFO
+        // while the mapper writes the P1 symbol, so one more cell taken lowers cell_ready[0].
+        offer_cell(1'b1);
+        tclk_pulse();
+        offer_cell(1'b0);
+        tclk_pulse();
+        west_idle();
+        ifft_car_ready = 3'b001;
+        for (int i = 0; i < 200 && ifft_car_valid !== 1'b1; i++)
+            tclk_pulse();
+        ifft_car_ready = '0;
+        if (ifft_car_valid !== 1'b1)
+            fail("no carrier offered while the mapper writes the P1 symbol in shift");
+        if (cell_ready[0] !== 1'b1)
+            fail("cell_ready[0] low with two cells in the FIFO");
+
+        // Two capture windows with an odd count of tclk edges from the first to the second
+        first_capture = tclk_pulses;
+        capture_window(32'h0000_1234, "first pattern");
+        tclk_expect(REG_SF_PERIOD, field_mask(REG_SF_PERIOD), 32'h0000_1234, "SF_PERIOD after a capture");
+        if ((tclk_pulses - first_capture) % 2 == 0)
+            tclk_pulse();
+        capture_window(32'h0000_1234, "second pattern");
+        tclk_expect(REG_SF_PERIOD, field_mask(REG_SF_PERIOD), 32'h0000_1234, "SF_PERIOD after the second capture");
+
+        // the FIFO still holds two cells: one more lowers ready
+        offer_cell(1'b0);
+        tclk_pulse();
+        west_idle();
+        repeat (3) tclk_pulse();
+        if (cell_ready[0] !== 1'b0)
+            fail("cell_ready[0] stays high with three cells in the FIFO");
+        test_watch = 1'b0;
+        note($sformatf("%0d tclk pulses in test mode", tclk_pulses));
+        $display("BENCH PASS");
+        $finish;
+    endtask
+
+    // =========================================================================
     // Main
     // =========================================================================
 
@@ -2222,11 +2526,12 @@ module fmux_tb;
         cell_phase = rnd_range(0, 9999) / 1000.0;
         pclk_phase = rnd_range(0, 39999) / 1000.0;
         tclk_phase = rnd_range(0, 39999) / 1000.0;
+        // pclk and tclk stop low when a run takes them over
         fork
             forever #(samp_half_ns) clk_samp = ~clk_samp;
             begin #(cell_phase); forever #5.0 clk_cell = ~clk_cell; end
-            begin #(pclk_phase); forever #20.0 pclk = ~pclk; end
-            begin #(tclk_phase); forever #20.0 tclk = ~tclk; end
+            begin #(pclk_phase); forever begin #20.0; if (pclk_free || pclk) pclk = ~pclk; end end
+            begin #(tclk_phase); forever begin #20.0; if (tclk_free || tclk) tclk = ~tclk; end end
         join_none
     endtask
 
@@ -2301,6 +2606,7 @@ module fmux_tb;
             "table":      run_table();
             "cfgchange":  run_cfgchange();
             "bias":       run_bias();
+            "scan":       run_scan();
             default:      fail($sformatf("unknown test %s", test_name));
         endcase
     end
