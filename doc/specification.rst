@@ -588,3 +588,11 @@ east edge. The clocks enter at the southwest corner.
 * Macros have 40 um halos, and the channels between them soft blockages.
   The grid has Metal1 rails, Metal5 straps over the macros, TopMetal1
   straps upright and TopMetal2 straps across as chip power.
+
+13 RTL freeze
+=============
+
+The RTL was frozen at commit 9cadb98, after the first placement, clock
+tree and global route met setup without RTL changes. From then on an RTL
+change needs a reason from a report, a review or a failing test, written
+in its commit message.

@@ -71,6 +71,8 @@ A stage reruns only when the content of its inputs changes.
 
 ## Status
 
+The RTL is frozen at commit 9cadb98 (FMUX specification, section 13).
+
 Closed: specification, interface and review table in doc/, reference
 model, RTL at full size, the self-checking bench (ten runs), the
 controllers' acceptance simulation, the four-state reset check, constraints
