@@ -27,17 +27,18 @@ clocks until the routed design is signed off.
 | Clock insertion | at most 3.5 ns | not measured on the committed flow | - | - |
 | Skew in each fast domain | at most 0.6 ns | not measured on the committed flow | - | - |
 | Scan chains | at most 300 flops | 28 chains, at most 286 flops | r06 | 9cadb98 |
-| SFN strobe to first P1 sample | at most 12 cycles | 4 cycles | s01 | 9cadb98 |
-| Sample interval after the first superframe | 12 and 12 cycles | 12 and 12 | s01 | 9cadb98 |
+| SFN strobe to first P1 sample | at most 12 cycles | 4 cycles | s02 | 834abb3 |
+| Sample interval after the first superframe | 12 and 12 cycles | 12 and 12 | s02 | 834abb3 |
 | Outline | 4:3, 52% utilization | 2368.8 x 1776.6 um, 51.9% at the floorplan | r06 | 9cadb98 |
 | Routing layers | Metal1 to TopMetal1, TopMetal2 power | set in the flow; not routed yet | - | - |
 | Static IR drop | at most 3% per rail | not measured | - | - |
 | Cell count | about 31,000 (estimate) | 43,167 logic cells at CHANNELS = 3 | r04 | 1da6849 |
-| Bench coverage | 90% of lines and branches | 97.6% and 97.9% | s01 | 9cadb98 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 19 of 30, and 17 of 20 | s01 | 9cadb98 |
+| Bench coverage | 90% of lines and branches | 98.4% and 98.9% | s02 | 834abb3 |
+| Mutants caught | 85% of 30, and 70% of 20 in control | 93.3% and 100% | s02 | 834abb3 |
 
-The runs are listed in runs/index.rst; run s01 is signoff's bench,
-coverage and mutant checks (runs/s01_source_checks.rst).
+The runs are listed in runs/index.rst; runs s01 and s02 are signoff's
+bench, coverage and mutant checks (runs/s01_source_checks.rst and
+runs/s02_source_checks.rst).
 
 ## Tools
 
@@ -74,7 +75,7 @@ A stage reruns only when the content of its inputs changes.
 The RTL is frozen at commit 9cadb98 (FMUX specification, section 13).
 
 Closed: specification, interface and review table in doc/, reference
-model, RTL at full size, the self-checking bench (ten runs), the
+model, RTL at full size, the self-checking bench (eleven runs), the
 controllers' acceptance simulation, the four-state reset check, constraints
 for the three modes, and the flow through detailed placement with stitched
 scan chains.
