@@ -1,0 +1,37 @@
+# -----------------------------------------------------------------------------
+# final.tcl               Final database, netlist, DEF and parasitics
+# -----------------------------------------------------------------------------
+
+set stage_input 5_route.odb
+source flow/common.tcl
+
+set reports $build/reports
+
+# new cells of the antenna rounds onto the supply
+global_connect
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# -----------------------------------------------------------------------------
+# Outputs
+# -----------------------------------------------------------------------------
+
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches.
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+write_verilog -include_pwr_gnd $build/6_final_pg.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/6_final.spef
+
+# -----------------------------------------------------------------------------
+# Report
+# -----------------------------------------------------------------------------
+
+utl::teeFileBegin $reports/final_area.txt
+report_design_area
+utl::teeFileEnd
