@@ -21,4 +21,5 @@ r03   synthesis, shared, C = 4     1da6849 -         -         -       -        
 r04   synthesis, shared, C = 3     1da6849 -         -         -       -        -     2,335,010   r02_channel_count.rst
 r05   placement, C = 3             ff02d96 +0.76     0         -0.15   0        -     2,085,914   r05_placement.rst
 r06   placement, stitched, C = 3   9cadb98 +0.64     0         -0.12   0        -     2,098,236   r05_placement.rst
+r07   GDS, unstitched trial        4c4a05a +0.82     0         +0.02   0        0     2,130,694   r07_backend_trial.rst
 ===== ============================ ======= ========= ========= ======= ======== ===== =========== ================================

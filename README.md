@@ -23,14 +23,14 @@ clocks until the routed design is signed off.
 |---|---|---|---|---|
 | clk_samp setup, slow corner, func and capture | 9.1146 ns | +0.64 ns WNS after placement | r06 | 9cadb98 |
 | clk_cell setup, slow corner, func and capture | 10.0 ns | +1.22 ns WNS after placement | r06 | 9cadb98 |
-| Hold, fast corner | 50 ps uncertainty | not measured on a built tree | - | - |
-| Clock insertion | at most 3.5 ns | not measured on the committed flow | - | - |
-| Skew in each fast domain | at most 0.6 ns | not measured on the committed flow | - | - |
+| Hold, fast corner, func | 50 ps uncertainty | +0.02 ns after routing (trial, chains not stitched) | r07 | 4c4a05a |
+| Clock insertion | at most 3.5 ns | 3.091 ns worst sink, slow corner (trial) | r07 | 4c4a05a |
+| Skew in each fast domain | at most 0.6 ns | clk_samp 0.991 ns (fails), clk_cell 0.512 ns (trial) | r07 | 4c4a05a |
 | Scan chains | at most 300 flops | 28 chains, at most 286 flops | r06 | 9cadb98 |
 | SFN strobe to first P1 sample | at most 12 cycles | 4 cycles | s02 | 834abb3 |
 | Sample interval after the first superframe | 12 and 12 cycles | 12 and 12 | s02 | 834abb3 |
 | Outline | 4:3, 52% utilization | 2368.8 x 1776.6 um, 51.9% at the floorplan | r06 | 9cadb98 |
-| Routing layers | Metal1 to TopMetal1, TopMetal2 power | set in the flow; not routed yet | - | - |
+| Routing layers | Metal1 to TopMetal1, TopMetal2 power | routed so, 0 router violations (trial) | r07 | 4c4a05a |
 | Static IR drop | at most 3% per rail | not measured | - | - |
 | Cell count | about 31,000 (estimate) | 43,167 logic cells at CHANNELS = 3 | r04 | 1da6849 |
 | Bench coverage | 90% of lines and branches | 98.4% and 98.9% | s02 | 834abb3 |
@@ -66,6 +66,9 @@ and floorplan checks and `signoff run --early`. Other targets:
 | `make reset-xcheck` | four-state reset simulation |
 | `make scan-sim` | shift simulation through every chain of a database |
 | `make tm2-spacing` | TopMetal2 spacing (TM2.bR) of a GDS |
+| `make final gds` | routed database, parasitics and GDS |
+| `make clock-report` | insertion and skew at every corner and mode |
+| `make signoff` | every stage, the project's checks and signoff's whole run |
 
 `build/` is where everything is built; it may be a link to a cache folder.
 A stage reruns only when the content of its inputs changes.
@@ -80,8 +83,10 @@ controllers' acceptance simulation, the four-state reset check, constraints
 for the three modes, and the flow through detailed placement with stitched
 scan chains.
 
-Open: clock tree, routing, GDS and the full sign-off run are not in the
-committed flow yet, so no slack with a built tree, no hold, insertion,
-skew, IR drop, DRC or LVS figure is claimed. Each open item is listed in
-signoff/pending. Flat timing across a hierarchy does not apply, because
+Open: the clock tree, routing and GDS stages are committed, and a first
+trial through them (run r07, on a placement without stitched chains)
+routed clean but missed the skew limit in clk_samp; the fix is in the
+committed tree and has not yet been routed. No whole sign-off run has been
+made, so no IR drop, DRC or LVS figure is claimed. Each open item is listed
+in signoff/pending. Flat timing across a hierarchy does not apply, because
 the block has one level.
