@@ -40,6 +40,9 @@ router violations                        0
 utilization after routing                54%
 ======================================== ============================
 
+scripts/tm2_spacing.py passed on this GDS: 34 TopMetal2 straps, all wider
+than 5 um, worst spacing 6.000 um over a run of 2288 um.
+
 The project's clock report failed on clk_samp skew:
 
 .. code-block:: text
