@@ -38,7 +38,7 @@ $(BUILD)/4_cts.odb: $(STAMPS)/4_cts
 
 route: $(BUILD)/5_route.odb
 
-$(STAMPS)/5_1_grt:  $(BUILD)/4_cts.odb flow/global_route.tcl $(FLOW_COMMON) constraints/fmux.sdc
+$(STAMPS)/5_1_grt:  $(BUILD)/4_cts.odb flow/global_route.tcl flow/clock_balance.tcl $(FLOW_COMMON) constraints/fmux.sdc
 $(STAMPS)/5_2_fill: $(BUILD)/5_1_grt.odb flow/fill.tcl $(FLOW_COMMON)
 $(STAMPS)/5_route:  $(BUILD)/5_2_fill.odb flow/route.tcl $(FLOW_COMMON)
 

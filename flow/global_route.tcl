@@ -33,8 +33,11 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 # Clock balance
 # -----------------------------------------------------------------------------
 
+# The legalizer that places inserted cells needs its grid, which the first
+# detailed_placement of a session builds.
 estimate_parasitics -global_routing
 global_route -start_incremental
+detailed_placement
 source flow/clock_balance.tcl
 detailed_placement
 global_route -end_incremental

@@ -1,0 +1,146 @@
+# -----------------------------------------------------------------------------
+# clock_balance.tcl       Clock branch balance on global-route parasitics
+# -----------------------------------------------------------------------------
+
+# Sourced by the global route stage. The tree is balanced at placement, where
+# every clock wire gets one resistance. Routed, the trunks and the SRAM
+# branches run on the upper layers and come out faster, while the delay cells
+# of the controllers' branches do not change. Here the SRAM clock pins and the
+# controllers' flops are brought back to each domain's middle.
+
+set balance_domains {
+    clk_samp u_occ_samp.u_gate.u_cell u_occ_samp samp
+    clk_cell u_occ_cell.u_gate.u_cell u_occ_cell cell
+}
+set balance_step  0.08
+set balance_cells {sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+
+# The slow corner's late latency of the clock's active edge at a pin, in ns.
+proc clock_latency {name} {
+    set vertex [lindex [[get_pins $name] vertices] 0]
+    set latest ""
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ slow \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> clock mark]} {
+            continue
+        }
+        set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+        set latency [expr {([$path arrival] - [[sta::find_clock $clock] time $edge]) * 1e9}]
+        if {$latest eq "" || $latency > $latest} {
+            set latest $latency
+        }
+    }
+    $paths finish
+    return $latest
+}
+
+proc middle_of {names} {
+    set values {}
+    foreach name $names {
+        lappend values [clock_latency $name]
+    }
+    return [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
+}
+
+# Sinks behind a net: through buffers, delay cells, inverters and clock
+# gates, down to flop and SRAM clock pins.
+proc clock_sinks {net} {
+    set flops  {}
+    set macros {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst   [$iterm getInst]
+        set master [$inst getMaster]
+        set name   "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {[$master isBlock]} {
+            lappend macros $name
+        } elseif {[regexp {^sg13g2_(buf|dlygate|inv|slgcp)} [$master getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lassign [clock_sinks [$output getNet]] inner_flops inner_macros
+                    lappend flops {*}$inner_flops
+                    lappend macros {*}$inner_macros
+                }
+            }
+        } else {
+            lappend flops $name
+        }
+    }
+    return [list $flops $macros]
+}
+
+set block [ord::get_db_block]
+foreach {clock gate controller domain} $balance_domains {
+    sta::worst_slack_cmd max
+    set root [[[$block findInst $gate] findITerm GCLK] getNet]
+    lassign [clock_sinks $root] flops macros
+    set target [middle_of $flops]
+
+    # SRAM clock pins that came out early get delay cells in front
+    foreach name $macros {
+        for {set round 0} {$round < 4} {incr round} {
+            set gap [expr {$target - [clock_latency $name]}]
+            puts [format "Balance %-9s %-60s gap %6.3f ns" $clock $name $gap]
+            if {$gap < $balance_step} {
+                break
+            }
+            set cell [expr {$gap > 0.3 ? [lindex $balance_cells 0] : [lindex $balance_cells 1]}]
+            # beside the leaf buffer that drives the pin, since the pin lies
+            # on the macro's edge where no cell can go
+            set pin  [get_pins $name]
+            set net  [get_full_name [get_nets -of_objects $pin]]
+            lassign [[[$block findITerm $name] getNet] getFirstOutput] driver
+            lassign [$driver getAvgXY] found x y
+            insert_buffer -net $net -load_pins $pin -buffer_cell $cell \
+                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                -buffer_name ${domain}_macro_balance -net_name ${domain}_macro_balance_net
+            sta::worst_slack_cmd max
+        }
+    }
+
+    # the controller's branch: a delay cell out when it is late, a small one
+    # in when it is early
+    set control {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match $controller.* $name] && [$inst findITerm CLK] ne "NULL"
+            && ![string match *capture_enable* $name] && ![string match $controller.u_gate.* $name]} {
+            lappend control $name/CLK
+        }
+    }
+    for {set round 0} {$round < 6} {incr round} {
+        set gap [expr {[middle_of $control] - $target}]
+        puts [format "Balance %-9s controller flops late by %6.3f ns" $clock $gap]
+        if {$gap < -$balance_step} {
+            foreach inst [$block getInsts] {
+                if {[string match ${domain}_control_root* [$inst getName]]} {
+                    set pin [get_pins [$inst getName]/A]
+                }
+            }
+            set net [get_full_name [get_nets -of_objects $pin]]
+            lassign [[$block findITerm [get_full_name $pin]] getAvgXY] found x y
+            insert_buffer -net $net -load_pins $pin -buffer_cell [lindex $balance_cells end] \
+                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                -buffer_name ${domain}_control_trim -net_name ${domain}_control_trim_net
+            sta::worst_slack_cmd max
+            continue
+        }
+        if {$gap < $balance_step} {
+            break
+        }
+        set delays {}
+        foreach inst [$block getInsts] {
+            if {[string match ${domain}_control_delay* [$inst getName]]} {
+                lappend delays [$inst getName]
+            }
+        }
+        if {![llength $delays]} {
+            break
+        }
+        remove_buffers [lindex [lsort -dictionary $delays] end]
+        sta::worst_slack_cmd max
+    }
+}
