@@ -53,13 +53,22 @@ The project's clock report failed on clk_samp skew:
 3 Diagnosis and fix
 ===================
 
-The latest sink is the controller's falling-edge select flop
-(u_occ_samp.select_func at 3.091 ns), on the overloaded controller branch
-and behind the inverter on its clock; without it the spread is within
-about 0.6 ns. The committed tree splits the branch in two leaf buffers.
-On the stitched placement, that tree passed the clock report in func,
-shift and capture after repair (placement parasitics); its routing had not
-finished when this record was written. Shift-mode hold (-0.23 ns) needs
+The tree was balanced on placement estimates, and passed the clock report
+there (clk_samp 3.17 ns insertion, 0.52 ns skew; clk_cell 2.74 and 0.36).
+Once routed, the trunks and SRAM branches on the upper layers got faster
+while the controllers' delay cells did not: the controllers' flops ended
+near 2.9 ns (the falling-edge select flop at 3.091 ns) and the lower SRAM
+row near 2.1 ns, against a mean of 2.57 ns. The global-route estimate
+already showed it (clk_samp skew 0.875 ns), so the fix belongs there:
+flow/clock_balance.tcl re-balances the groups at global route, which on a
+copy of this run's tree database took clk_samp skew to 0.608 ns and
+clk_cell to 0.31 ns, not yet routed and still just over the limit. Each
+controller branch buffer also drove 13 pins against the fanout limit of
+8; the committed tree splits it. The extraction dropped 438 coupling
+entries because a net and an instance shared a name, which the committed
+tree avoids. A stitched run through global route had 0 overflow and
+passed the clock report after repair; its detailed route was stopped
+before the balance step existed. Shift-mode hold (-0.23 ns) needs
 repair with the test pins free, as the flow's own mode leaves them.
 
 The routed layout:
