@@ -173,6 +173,15 @@ set_false_path -hold -from [get_ports {sfn_strobe rst_samp_n rst_cell_n presetn}
 # beyond the tester's 10 ns.
 set_max_delay -ignore_clock_latency 19.1146 -from [get_ports scan_en] -to [get_clocks {clk_samp clk_cell}]
 
+# scan_in reaches the first flop of each chain and scan_out is read from the
+# last, both on tclk. Shift data moves only in shift mode, where every flop
+# runs on tclk. In the other modes the chain's end flops run on their
+# functional clock, so the ports' paths are crossings to and from the tester;
+# they keep the same bound as scan_en, one fast period beyond the tester's
+# 10 ns.
+set_max_delay -ignore_clock_latency 19.1146 -from [get_ports scan_in*] -to [get_clocks {clk_samp clk_cell}]
+set_max_delay -ignore_clock_latency 19.1146 -from [get_clocks {clk_samp clk_cell}] -to [get_ports scan_out*]
+
 # -----------------------------------------------------------------------------
 # Clock-domain crossings
 # -----------------------------------------------------------------------------

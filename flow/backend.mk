@@ -24,13 +24,18 @@ LEF_INPUTS     := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 cts: $(BUILD)/4_cts.odb
 
 $(STAMPS)/4_1_cts: $(BUILD)/3_place.odb flow/cts.tcl $(FLOW_COMMON) constraints/fmux.sdc
-$(STAMPS)/4_cts:   $(BUILD)/4_1_cts.odb flow/cts_repair.tcl $(FLOW_COMMON) constraints/fmux.sdc
+$(STAMPS)/4_2_repair: $(BUILD)/4_1_cts.odb flow/cts_repair.tcl $(FLOW_COMMON) constraints/fmux.sdc
+$(STAMPS)/4_cts:      $(BUILD)/4_2_repair.odb flow/shift_hold.tcl $(FLOW_COMMON) constraints/fmux.sdc
 
 $(BUILD)/4_1_cts.odb: $(STAMPS)/4_1_cts
 	$(OPENROAD) flow/cts.tcl $(STAGE_LOG)
 
-$(BUILD)/4_cts.odb: $(STAMPS)/4_cts
+$(BUILD)/4_2_repair.odb: $(STAMPS)/4_2_repair
 	$(OPENROAD) flow/cts_repair.tcl $(STAGE_LOG)
+
+# hold in shift mode, where tclk clocks every domain
+$(BUILD)/4_cts.odb: $(STAMPS)/4_cts
+	$(OPENROAD) flow/shift_hold.tcl $(STAGE_LOG)
 
 # -----------------------------------------------------------------------------
 # Routing and fill

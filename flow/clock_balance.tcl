@@ -144,3 +144,99 @@ foreach {clock gate controller domain} $balance_domains {
         sta::worst_slack_cmd max
     }
 }
+
+# -----------------------------------------------------------------------------
+# Early leaves
+# -----------------------------------------------------------------------------
+
+# Skew counts from the earliest sink to the latest, and the groups' middles
+# above leave sinks early at the ends of some leaves. Each leaf net's sinks
+# that arrive more than the window before the domain's latest sink get a
+# delay cell of their own in front of them, the largest that keeps them below
+# the latest sink. A cell that overshoots is taken out again and the next
+# smaller one tried. Routing changes the latencies by some tens of ps, so the
+# window leaves room below the limit of 0.6 ns.
+set leaf_window 0.42
+set leaf_cells  {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
+
+proc latest_of {names} {
+    set values {}
+    foreach name $names {
+        lappend values [clock_latency $name]
+    }
+    return [tcl::mathfunc::max {*}$values]
+}
+
+set leaf_count 0
+foreach {clock gate controller domain} $balance_domains {
+    sta::worst_slack_cmd max
+    set root [[[$block findInst $gate] findITerm GCLK] getNet]
+    lassign [clock_sinks $root] flops macros
+    set control {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match $controller.* $name] && [$inst findITerm CLK] ne "NULL"
+            && ![string match *capture_enable* $name] && ![string match $controller.u_gate.* $name]} {
+            lappend control $name/CLK
+        }
+    }
+    set sinks [concat $flops $macros $control]
+
+    for {set round 0} {$round < 3} {incr round} {
+        set latency {}
+        foreach name $sinks {
+            dict set latency $name [clock_latency $name]
+        }
+        set latest [tcl::mathfunc::max {*}[dict values $latency]]
+        set floor  [expr {$latest - $leaf_window}]
+
+        # early sinks by the net that feeds them
+        set early {}
+        dict for {name value} $latency {
+            if {$value < $floor} {
+                dict lappend early [[$block findITerm $name] getNet] $name
+            }
+        }
+        puts [format "Leaves %-9s round %d latest %.3f ns, %d nets with sinks before %.3f ns" \
+            $clock $round $latest [dict size $early] $floor]
+        if {![dict size $early]} {
+            break
+        }
+
+        dict for {net names} $early {
+            set x 0
+            set y 0
+            foreach name $names {
+                lassign [[$block findITerm $name] getAvgXY] found px py
+                set x [expr {$x + $px}]
+                set y [expr {$y + $py}]
+            }
+            set location [list [expr {$x / [llength $names] / 1000.0}] [expr {$y / [llength $names] / 1000.0}]]
+            set pins {}
+            foreach name $names {
+                lappend pins [get_pins $name]
+            }
+            set before [latest_of $names]
+            foreach cell $leaf_cells {
+                set inserted [insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $cell \
+                    -location $location -buffer_name ${domain}_leaf_balance \
+                    -net_name ${domain}_leaf_balance_net]
+                if {$inserted eq ""} {
+                    utl::error FLW 402 "no leaf balance cell inserted on [$net getName]"
+                }
+                sta::worst_slack_cmd max
+                if {[latest_of $names] <= $latest - 0.02} {
+                    incr leaf_count
+                    break
+                }
+                set inserted_name [get_full_name $inserted]
+                if {$inserted_name eq ""} {
+                    utl::error FLW 401 "no name for the leaf balance cell"
+                }
+                remove_buffers $inserted_name
+                sta::worst_slack_cmd max
+            }
+        }
+    }
+}
+puts "Leaves: $leaf_count delay cells inserted"

@@ -412,6 +412,47 @@ foreach {domain controller} $controllers {
 }
 
 # -----------------------------------------------------------------------------
+# Test clock branch
+# -----------------------------------------------------------------------------
+
+# The capture-enable flops and the pclk gate's pulse flop take tclk straight
+# from its port, while in shift every other register takes it through a
+# domain's tree. Their branch is delayed to the fast domains' middle, so that
+# the ends of the chain that holds them sit near the shift clock's mean
+# arrival and need no hold buffers at the scan ports.
+set net [dict get $port_nets tclk]
+set loads {}
+foreach iterm [load_iterms $net] {
+    if {![string match sg13g2_mux2* [[[$iterm getInst] getMaster] getName]]} {
+        lappend loads $iterm
+    }
+}
+lassign [location_of [lindex $loads 0]] x y
+set branch [split_loads $net $loads $port_buffer [list $x $y] test_direct_root]
+set direct_pins  [group_pins $loads]
+set direct_input [driver_input $branch]
+
+set fast_pins {}
+foreach domain {samp cell} {
+    dict for {name entry} [dict get $groups $domain] {
+        lappend fast_pins {*}[sink_pins [lindex $entry 2]]
+    }
+}
+for {set round 0} {$round < 12} {incr round} {
+    set target [group_middle $fast_pins]
+    set middle [group_middle $direct_pins]
+    set gap [expr {$target - $middle}]
+    puts [format "Test clock round %d middle %.3f ns target %.3f ns gap %.3f ns" $round $middle $target $gap]
+    if {$gap < $balance_step} {
+        break
+    }
+    set pin [get_pins $direct_input]
+    set net [get_full_name [get_nets -of_objects $pin]]
+    insert_buffer -net $net -load_pins $pin -buffer_cell [delay_cell $gap] -location [list $x $y] \
+        -buffer_name test_direct_delay -net_name test_direct_delay_net
+}
+
+# -----------------------------------------------------------------------------
 # Legalization
 # -----------------------------------------------------------------------------
 

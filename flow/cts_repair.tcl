@@ -51,4 +51,4 @@ report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
-write_db $build/4_cts.odb
+write_db $build/4_2_repair.odb
