@@ -24,7 +24,7 @@ The findings of the first review are listed below.
 ==== ================================================ ======== ============================================= ==========================
 ID   Failing case                                     Severity Fix                                           Test or run
 ==== ================================================ ======== ============================================= ==========================
-R1   One ready bit for all channels: a full channel   serious  One registered ready bit per channel on        bench runs ``workload``
+R1   One ready bit for all channels: a full channel   serious  One registered ready bit per channel on       bench runs ``workload``
      starved the others and samples were lost while            every bus (interface section 2)               and ``mixed``
      up_valid kept its rhythm
 R2   SFN latency left out the wait for the output     serious  First strobe after priming sets the slot;     bench runs ``workload``
@@ -33,13 +33,15 @@ R2   SFN latency left out the wait for the output     serious  First strobe afte
 R3   A reset of one domain broke the rings and the    serious  Ring reset as one unit from either reset;      bench runs ``reset_*``
      configuration transfer                                    four-phase handshakes (specification 5, 10)
 R4   The controller's mux switched on raw scan_en     serious  Controller drives its own mux select, both    controller acceptance
-     and cut a capture pulse                                   clocks low; minimum tester times (9.3)        simulation
+     and cut a capture pulse                                   clocks low; minimum tester times (9.3)        simulation, RTL and final
+                                                                                                             netlist
 R5   A closed channel gate stopped table access, and  serious  Gate covers mapper and bias balancer only;    bench run ``table``   
      an access during reset stalled APB                        pslverr during reset (9.4, interface 4.4)
 R6   Controllers' own flops near the clock pins gave  serious  Delayed raw-clock branch, counted by the      clock report script
      1.95 ns of skew                                           skew script (9.3)                             (not yet run)
 R7   tclk was both held low and the pclk capture      minor    Third capture-enable flop and one tclk pulse  controller acceptance
-     clock                                                     (9.3)                                         simulation
+     clock                                                     (9.3)                                         simulation, RTL and final
+                                                                                                             netlist
 R8   A strobe before priming replayed an incomplete   minor    Ignored with a flag until primed (8.2)        bench run ``strobe``  
      P1 buffer
 R9   The reference listing rounds, its Table 1        minor    Tables use floor (7.3)                        ``test_tables.py``    
@@ -68,7 +70,8 @@ S2   After one domain's reset the mapper placed the   serious  ``cell_first`` ma
 S3   The ready rule was not valid/ready, so words     serious  Transfer when valid and ready[chan] are high  every bench run (random
      were lost or taken twice                                  in the same cycle (interface section 2)       ready on all buses)
 S4   The first shift pulse after capture could be     serious  Minimum tclk low time after scan_en rises     controller acceptance
-     cut while the controller switched back                    (9.3)                                         simulation
+     cut while the controller switched back                    (9.3)                                         simulation, RTL and final
+                                                                                                             netlist
 S5   Asynchronous reset assertion changed SRAM        serious  Reset synchronizers synchronize assertion     bench runs ``reset_*``;
      addresses between edges and disturbed running             too (9.5)                                     crossings check
      logic
@@ -100,4 +103,10 @@ D5   A variable part-select written on the left-hand  serious  Decoded FIFO writ
      design
 D6   RTL assertions fired from a random start state   minor    Bench switches assertions on once every reset bench run ``reset_all``
      before any reset had acted                                has acted
+D7   The test-mode run wrote registers with scan_en   minor    The run tells stitched chains from the ports; bench run ``scan`` on the
+     high, which a netlist with stitched chains turns          with chains it flushes them and compares      RTL and the stitched
+     into a shift of every flop                                their images around the capture windows       netlist
+D8   A net and an instance of one name (the tree's    minor    Final stage renames such nets                 gatesim on the final
+     numbered cells) stopped the final netlist's                                                             netlist
+     simulation
 ==== ================================================ ======== ============================================= ==========================

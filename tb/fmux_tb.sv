@@ -168,6 +168,11 @@ module fmux_tb;
     bit             tclk_free   = 1'b1;
     bit             test_manual = 1'b0;
 
+    // Set while the scan chains may hold shifted data rather than a state the design can reach.
+    // The east monitor then only records up_valid, for the test-mode run to judge.
+    bit             chain_data  = 1'b0;
+    bit             chain_valid = 1'b0;
+
     function automatic int unsigned rnd();
         rng_state = rng_state ^ (rng_state << 13);
         rng_state = rng_state ^ (rng_state >> 17);
@@ -1212,7 +1217,9 @@ module fmux_tb;
                 note("east: output stopped");
         end
 
-        if (up_valid === 1'b1 && rst_samp_n) begin
+        if (up_valid === 1'b1 && chain_data)
+            chain_valid = 1'b1;
+        if (up_valid === 1'b1 && rst_samp_n && !chain_data) begin
             interval = (last_valid_cycle >= 0) ? samp_cycle - last_valid_cycle : -1;
             case (east_state)
                 EAST_IDLE: begin
@@ -2392,33 +2399,200 @@ module fmux_tb;
         repeat (2) tclk_pulse();
     endtask
 
-    // shift and capture on tclk, resets straight from the pins
-    task automatic run_scan();
-        logic [31:0] data;
-        bit          error;
-        int          waits;
-        int          first_capture;
-        test_manual = 1'b1;
-        pclk_free   = 1'b0;
-        tclk_free   = 1'b0;
-        scan_in     = '0;
+    // =========================================================================
+    // Scan chains at the ports
+    // =========================================================================
 
-        // test mode entered while the resets are held
-        #200.0;
-        test_mode = 1'b1;
-        #100.0;
-        scan_en = 1'b1;
-        #100.0;
+    // The chain length limit is the specification's. A probe of CHAIN_LIMIT + PATTERN_BITS shifts
+    // compares at least PATTERN_BITS + 1 bits of every chain.
+    localparam int CHAIN_LIMIT   = 300;
+    localparam int PATTERN_BITS  = 64;
+    localparam int PROBE_SHIFTS  = CHAIN_LIMIT + PATTERN_BITS;
+    localparam int SHIFTS_MAX    = PROBE_SHIFTS + PATTERN_BITS;
+
+    wire [CHANNELS-1:0]             cell_outputs = cell_ready;
+    wire [3+32+CHANNELS+1+32*CHANNELS-1:0] samp_outputs = {
+        ifft_car_valid, ifft_car_chan, ifft_car_data, ifft_smp_ready, up_valid, up_data};
+    wire [33:0]                     apb_outputs  = {apb_prdata, apb_pready, apb_pslverr};
+
+    logic [$bits(cell_outputs)-1:0] cell_reset_value;
+    logic [$bits(samp_outputs)-1:0] samp_reset_value;
+    logic [$bits(apb_outputs)-1:0]  apb_reset_value;
+
+    logic [SCAN_CHAINS-1:0] chain_in    [SHIFTS_MAX+1];
+    logic [SCAN_CHAINS-1:0] chain_out   [SHIFTS_MAX+1];
+    logic [SCAN_CHAINS-1:0] chain_image [SHIFTS_MAX+1];
+    int                     chain_length [SCAN_CHAINS];
+    int                     chain_longest = 0;
+    bit                     chains_stitched = 1'b0;
+
+    // scan_out record and watch
+    bit  scan_record = 1'b0;
+    bit  scan_seen   = 1'b0;
+    bit  scan_tied   = 1'b0;
+
+    always @(scan_out) begin
+        if (scan_record && scan_out !== '0)
+            scan_seen = 1'b1;
+        if (scan_tied && scan_out !== '0)
+            fail($sformatf("scan_out 0x%07h on a design without stitched chains", scan_out));
+        if (test_watch && $realtime != tclk_rise_ns)
+            fail($sformatf("scan_out changes %0.3f ns after the last rising edge of tclk", $realtime - tclk_rise_ns));
+    end
+
+    // One shift. scan_in changes while tclk is low, and scan_out is read after the rising edge.
+    task automatic scan_shift(input logic [SCAN_CHAINS-1:0] bits, output logic [SCAN_CHAINS-1:0] seen);
+        scan_in = bits;
+        tclk_pulse();
+        seen = scan_out;
+    endtask
+
+    // A bit driven before edge e leaves a chain of L flops after edge e + L - 1.
+    function automatic bit chain_matches(int k, int length, int shifts);
+        for (int e = length; e <= shifts; e++)
+            if (chain_out[e][k] !== chain_in[e - length + 1][k])
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
+    // Random bits for the first `random` shifts, zeros after them
+    task automatic chain_pattern(input int shifts, input int random);
+        for (int e = 1; e <= shifts; e++)
+            chain_in[e] = (e <= random) ? SCAN_CHAINS'(rnd()) : '0;
+    endtask
+
+    task automatic check_outputs_reset(input string what);
+        if (cell_outputs !== cell_reset_value)
+            fail($sformatf("cell_ready %b, not its reset value, %s", cell_ready, what));
+        if (samp_outputs !== samp_reset_value)
+            fail($sformatf("clk_samp outputs not at their reset values %s", what));
+        if (apb_outputs !== apb_reset_value)
+            fail($sformatf("APB outputs not at their reset values %s", what));
+    endtask
+
+    // Resets straight from the pins with tclk low. The domains in reset show their reset values at
+    // once, the others hold, and nothing moves when the resets end between tclk edges.
+    task automatic pin_resets(input bit samp_side, input bit cell_side, input bit apb_side, input string what);
+        logic [$bits(cell_outputs)-1:0] cell_expected;
+        logic [$bits(samp_outputs)-1:0] samp_expected;
+        logic [$bits(apb_outputs)-1:0]  apb_expected;
+        cell_expected = cell_side ? cell_reset_value : cell_outputs;
+        samp_expected = samp_side ? samp_reset_value : samp_outputs;
+        apb_expected  = apb_side  ? apb_reset_value  : apb_outputs;
+        test_watch = 1'b0;
+        #5.0;
+        if (samp_side) rst_samp_n = 1'b0;
+        if (cell_side) rst_cell_n = 1'b0;
+        if (apb_side)  presetn    = 1'b0;
+        for (int step = 0; step < 3; step++) begin
+            if (step == 0)
+                #1.0;
+            else if (step == 1)
+                #(RESET_MIN_NS);
+            else begin
+                rst_samp_n = 1'b1;
+                rst_cell_n = 1'b1;
+                presetn    = 1'b1;
+                #5.0;
+            end
+            if (cell_outputs !== cell_expected)
+                fail($sformatf("cell_ready %b, expected %b (%s)", cell_ready, cell_expected, what));
+            if (samp_outputs !== samp_expected)
+                fail($sformatf("clk_samp outputs 0x%h, expected 0x%h (%s)", samp_outputs, samp_expected, what));
+            if (apb_outputs !== apb_expected)
+                fail($sformatf("APB outputs 0x%h, expected 0x%h (%s)", apb_outputs, apb_expected, what));
+        end
+        test_watch = 1'b1;
+    endtask
+
+    // Every reset from its pin with tclk pulses while they are held, as at the entry to test mode
+    task automatic reenter_reset(input string what);
+        test_watch = 1'b0;
+        #5.0;
+        rst_samp_n = 1'b0;
+        rst_cell_n = 1'b0;
+        presetn    = 1'b0;
+        #(RESET_MIN_NS);
+        check_outputs_reset($sformatf("in a reset from the pins (%s)", what));
         repeat (4) tclk_pulse();
-        $asserton;
-
-        // Resets end between tclk edges. Every domain leaves reset on its pin in test mode, so the
-        // first tclk edge sets the sample ready bits.
+        check_outputs_reset($sformatf("after tclk edges in reset (%s)", what));
         #5.0;
         rst_samp_n = 1'b1;
         rst_cell_n = 1'b1;
         presetn    = 1'b1;
+        #5.0;
+        check_outputs_reset($sformatf("out of reset (%s)", what));
         test_watch = 1'b1;
+    endtask
+
+    // A pattern shifted in with the flops out of reset reaches scan_out only through stitched
+    // chains, because the RTL ties scan_out low.
+    task automatic probe_chains();
+        chain_data  = 1'b1;
+        chain_valid = 1'b0;
+        chain_pattern(PROBE_SHIFTS, PROBE_SHIFTS);
+        for (int e = 1; e <= PROBE_SHIFTS; e++)
+            scan_shift(chain_in[e], chain_out[e]);
+        scan_in = '0;
+        chains_stitched = scan_seen;
+        for (int e = 1; e <= PROBE_SHIFTS; e++)
+            if (chain_out[e] !== '0)
+                chains_stitched = 1'b1;
+        if (!chains_stitched) begin
+            if (chain_valid)
+                fail("up_valid rises without a valid strobe in shift");
+            chain_data = 1'b0;
+            scan_tied  = 1'b1;
+            note($sformatf("no stitched chains, scan_out stays low over %0d shifts", PROBE_SHIFTS));
+            return;
+        end
+        for (int k = 0; k < SCAN_CHAINS; k++) begin
+            chain_length[k] = 0;
+            for (int length = 1; length <= CHAIN_LIMIT && chain_length[k] == 0; length++)
+                if (chain_matches(k, length, PROBE_SHIFTS))
+                    chain_length[k] = length;
+            if (chain_length[k] == 0)
+                fail($sformatf("scan_out[%0d] shows no shift register of at most %0d flops from scan_in[%0d]",
+                               k, CHAIN_LIMIT, k));
+            if (chain_length[k] > chain_longest)
+                chain_longest = chain_length[k];
+        end
+    endtask
+
+    // A second flush shows every chain at the same length again and leaves every chain flop at 0,
+    // which clears the capture-enable flops that the probe set.
+    task automatic flush_chains();
+        int shifts;
+        shifts = chain_longest + PATTERN_BITS;
+        chain_pattern(shifts, PATTERN_BITS);
+        for (int e = 1; e <= shifts; e++)
+            scan_shift(chain_in[e], chain_out[e]);
+        scan_in = '0;
+        for (int k = 0; k < SCAN_CHAINS; k++)
+            if (!chain_matches(k, chain_length[k], shifts))
+                fail($sformatf("scan_out[%0d] does not repeat the chain length %0d in a second flush", k, chain_length[k]));
+    endtask
+
+    // The chains unloaded with zeros shifted in
+    task automatic unload_chains(input bit reference);
+        for (int e = 1; e <= chain_longest; e++) begin
+            if (reference)
+                scan_shift('0, chain_image[e]);
+            else
+                scan_shift('0, chain_out[e]);
+        end
+    endtask
+
+    // =========================================================================
+    // Test-mode run
+    // =========================================================================
+
+    // Register writes and reads on tclk in shift, and the port traffic behind them, work only
+    // where scan_en reaches nothing but the clock controllers and clock-gate test enables.
+    task automatic scan_registers();
+        int first_capture;
+
+        // the first tclk edge out of reset sets the sample ready bits
         tclk_pulse();
         if (ifft_smp_ready !== '1)
             fail($sformatf("ifft_smp_ready %b after the first tclk edge out of reset", ifft_smp_ready));
@@ -2504,6 +2678,90 @@ module fmux_tb;
         repeat (3) tclk_pulse();
         if (cell_ready[0] !== 1'b0)
             fail("cell_ready[0] stays high with three cells in the FIFO");
+    endtask
+
+    // With stitched chains the capture windows are checked on every flop. The chains are unloaded
+    // after the two windows, and again after a reset and the same shifts without the windows. A
+    // window that passed a clock to any domain leaves the two images different.
+    task automatic scan_captures();
+        int shifts;
+        // two capture windows with an odd count of tclk edges from the first to the second
+        shifts = 7;
+        repeat (shifts) tclk_pulse();
+        capture_window(32'h0000_1234, "first pattern");
+        repeat (2) tclk_pulse();
+        shifts += 2;
+        capture_window(32'h0000_1234, "second pattern");
+        unload_chains(1'b0);
+
+        // reference image
+        reenter_reset("reference unload");
+        repeat (shifts) tclk_pulse();
+        unload_chains(1'b1);
+        for (int k = 0; k < SCAN_CHAINS; k++)
+            for (int e = 1; e <= chain_length[k]; e++)
+                if (chain_out[e][k] !== chain_image[e][k])
+                    fail($sformatf("flop %0d from the end of chain %0d changed in a capture with no capture enable",
+                                   e, k));
+    endtask
+
+    // shift and capture on tclk, resets straight from the pins
+    task automatic run_scan();
+        test_manual = 1'b1;
+        pclk_free   = 1'b0;
+        tclk_free   = 1'b0;
+        scan_in     = '0;
+
+        // test mode entered while the resets are held
+        #200.0;
+        test_mode = 1'b1;
+        #100.0;
+        scan_en = 1'b1;
+        #100.0;
+        repeat (4) tclk_pulse();
+        $asserton;
+        scan_record = 1'b1;
+        if (scan_out !== '0)
+            scan_seen = 1'b1;
+
+        // Resets end between tclk edges. Until the first edge every output keeps its reset value.
+        #5.0;
+        rst_samp_n = 1'b1;
+        rst_cell_n = 1'b1;
+        presetn    = 1'b1;
+        #5.0;
+        if (cell_ready !== '0 || ifft_car_valid !== 1'b0 || up_valid !== 1'b0 || ifft_smp_ready !== '0)
+            fail("cell_ready, ifft_car_valid, up_valid or ifft_smp_ready high out of reset");
+        if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0)
+            fail($sformatf("apb_pready %b, apb_pslverr %b out of reset", apb_pready, apb_pslverr));
+        cell_reset_value = cell_outputs;
+        samp_reset_value = samp_outputs;
+        apb_reset_value  = apb_outputs;
+        test_watch = 1'b1;
+
+        probe_chains();
+
+        // each reset alone from its pin
+        pin_resets(1'b1, 1'b0, 1'b0, "rst_samp_n alone");
+        pin_resets(1'b0, 1'b1, 1'b0, "rst_cell_n alone");
+        pin_resets(1'b0, 1'b0, 1'b1, "presetn alone");
+        if (chains_stitched)
+            flush_chains();
+
+        // Every domain leaves reset on its pin in test mode, so the first tclk edge starts the
+        // functional logic where scan_en reaches only the clock controllers.
+        reenter_reset("after the probe");
+        if (chains_stitched) begin
+            string lengths;
+            lengths = "";
+            for (int k = 0; k < SCAN_CHAINS; k++)
+                lengths = {lengths, $sformatf(" %0d", chain_length[k])};
+            note($sformatf("stitched chains of%s flops", lengths));
+            note("register and port checks in shift skipped, because every flop shifts scan_in on this design");
+            scan_captures();
+        end else begin
+            scan_registers();
+        end
         test_watch = 1'b0;
         note($sformatf("%0d tclk pulses in test mode", tclk_pulses));
         $display("BENCH PASS");
