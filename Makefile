@@ -156,7 +156,9 @@ ci:
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-rtl ci-flow
 
 include flow/checks.mk
+include flow/occ.mk
 include flow/backend.mk
+include flow/views.mk
 
 # -----------------------------------------------------------------------------
 # Whole sign-off
@@ -166,10 +168,14 @@ include flow/backend.mk
 
 # Every stage to GDS, then the project's own checks of the final layout and
 # signoff's whole run. Hours of work; it does not run in CI.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: final gds
 	status=0; \
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(BUILD)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory tm2-spacing || status=1; \
+	$(MAKE) --no-print-directory views check-layout || status=1; \
 	$(MAKE) --no-print-directory occ-sim reset-xcheck || status=1; \
-	signoff run signoff/fmux.toml --out $(BUILD)/signoff || status=1; \
+	$(MAKE) --no-print-directory occ-sim-final || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	signoff run signoff/fmux.toml --out $(BUILD)/signoff $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status

@@ -2,13 +2,31 @@
 # final.tcl               Final database, netlist, DEF and parasitics
 # -----------------------------------------------------------------------------
 
-set stage_input 5_route.odb
+set stage_input 5_3_eco.odb
 source flow/common.tcl
 
 set reports $build/reports
 
 # new cells of the antenna rounds onto the supply
 global_connect
+
+# Verilog gives nets and instances one name space, and the tree's and the
+# repairs' numbered names can meet, so a net that shares an instance's name
+# is renamed.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        set new ${name}_net
+        while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
+            append new _
+        }
+        $net rename $new
+        incr renamed
+    }
+}
+puts "Nets renamed for a clash with an instance: $renamed"
 check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -34,13 +34,17 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 # -----------------------------------------------------------------------------
 
 # The legalizer that places inserted cells needs its grid, which the first
-# detailed_placement of a session builds.
-estimate_parasitics -global_routing
-global_route -start_incremental
-detailed_placement
-source flow/clock_balance.tcl
-detailed_placement
-global_route -end_incremental
+# detailed_placement of a session builds. A cell inserted or removed leaves a
+# net without a route until the incremental route ends, and such a net reads
+# early, so the balance is run a second time on the routed changes.
+foreach pass {1 2} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    detailed_placement
+    source flow/clock_balance.tcl
+    detailed_placement
+    global_route -end_incremental
+}
 
 estimate_parasitics -global_routing
 puts "Timing at global route, before repair"

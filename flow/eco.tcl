@@ -1,0 +1,146 @@
+# -----------------------------------------------------------------------------
+# eco.tcl                 Timing ECO on the routed database
+# -----------------------------------------------------------------------------
+
+set stage_input 5_route.odb
+source flow/common.tcl
+
+set reports $build/reports
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set ::clock_tree_built 1
+read_sdc constraints/fmux.sdc
+set_propagated_clock [all_clocks]
+
+# extracted in a session of its own
+foreach corner $corners {
+    read_spef -corner $corner $build/5_route.spef
+}
+
+puts "Routed, flow mode"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# -----------------------------------------------------------------------------
+# Net fingerprints
+# -----------------------------------------------------------------------------
+
+# Every net whose pins change or move gets its wires destroyed, so that the
+# router builds it afresh from the incremental global route.
+set block [ord::get_db_block]
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lassign [$inst getLocation] x y
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@$x,$y,[$inst getOrient]"
+    }
+    return [lsort $pins]
+}
+
+proc fingerprints {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        dict set found [$net getName] [net_pins $net]
+    }
+    return $found
+}
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+remove_fillers
+set before [fingerprints]
+
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+
+set setup_margin 0.02
+set hold_margin  0.02
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose
+
+# Shift mode. The port budgets cannot be read a second time in one session
+# once they hang on the tree, so only what moves hold is switched: test_mode
+# and the clock muxes' arcs, as the shift mode of the constraints sets them.
+# tclk then reaches every domain, and paths between domains get hold checks.
+set fast_muxes [get_cells {u_occ_samp.u_mux.u_cell u_occ_cell.u_mux.u_cell}]
+set pclk_mux   [get_cells u_pclk_gate.u_mux.u_cell]
+unset_disable_timing -from A0 -to X $fast_muxes
+unset_disable_timing -from A1 -to X $pclk_mux
+set_disable_timing -from A1 -to X $fast_muxes
+set_disable_timing -from A0 -to X $pclk_mux
+set_case_analysis 1 [get_ports test_mode]
+puts "Routed, shift mode"
+report_worst_slack -min
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose
+
+# The cells that kept their master stay where they are; only new and
+# resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of every changed net
+set after [fingerprints]
+set changed 0
+dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        set net [$block findNet $name]
+        foreach wire [list [$net getWire]] {
+            if {$wire ne "NULL" && $wire ne ""} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        incr changed
+    }
+}
+puts "ECO: $changed nets changed"
+
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+set route_args [list -output_drc $reports/eco_drc.rpt -verbose 1]
+if {$changed} {
+    detailed_route {*}$route_args
+}
+for {set round 0} {$round < 3} {incr round} {
+    if {![check_antennas -report_file $reports/antenna_eco_$round.log]} {
+        break
+    }
+    repair_antennas sg13g2_antennanp -iterations 1
+    detailed_route {*}$route_args
+}
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+check_antennas -report_file $reports/antenna_eco.log
+if {![design_is_routed]} {
+    utl::error FLW 501 "Nets are left unrouted after the ECO"
+}
+report_design_area
+
+write_db $build/5_3_eco.odb

@@ -1,0 +1,12 @@
+# -----------------------------------------------------------------------------
+# eco_extract.tcl         Parasitics of the routed database for the ECO
+# -----------------------------------------------------------------------------
+
+# Extraction rewrites the router's patches in the session's database, so it
+# runs in a session of its own and the ECO reads its SPEF.
+set stage_input 5_route.odb
+source flow/common.tcl
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/5_route.spef
