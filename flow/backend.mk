@@ -64,7 +64,8 @@ $(BUILD)/5_route.odb: $(STAMPS)/5_route
 eco: $(BUILD)/5_3_eco.odb
 
 $(STAMPS)/5_route_spef: $(BUILD)/5_route.odb flow/eco_extract.tcl $(FLOW_COMMON)
-$(STAMPS)/5_3_eco:      $(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/eco.tcl $(FLOW_COMMON) constraints/fmux.sdc
+$(STAMPS)/5_3_eco:      $(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/eco.tcl flow/clock_balance.tcl \
+                        $(FLOW_COMMON) constraints/fmux.sdc
 
 $(BUILD)/5_route.spef: $(STAMPS)/5_route_spef
 	$(OPENROAD) flow/eco_extract.tcl $(STAGE_LOG)

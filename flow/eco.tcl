@@ -55,14 +55,19 @@ proc fingerprints {} {
 # -----------------------------------------------------------------------------
 
 remove_fillers
-set before [fingerprints]
+set eco_before [fingerprints]
 
-set masters {}
+set eco_masters {}
 foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set eco_masters [$inst getName] [[$inst getMaster] getName]
 }
 
 global_route -start_incremental
+
+# Routed, the SRAM clock pins and the upper-layer branches come out faster
+# than the global route estimated, so the clock balance is run again on the
+# extracted parasitics.
+source flow/clock_balance.tcl
 
 set setup_margin 0.02
 set hold_margin  0.02
@@ -89,8 +94,8 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $eco_masters $name]
+        && [dict get $eco_masters $name] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -101,11 +106,12 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# wires of every changed net
-set after [fingerprints]
+# wires of every changed net; the names of the balance script's own
+# variables are kept apart from these
+set eco_after [fingerprints]
 set changed 0
-dict for {name pins} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+dict for {name pins} $eco_after {
+    if {![dict exists $eco_before $name] || [dict get $eco_before $name] ne $pins} {
         set net [$block findNet $name]
         foreach wire [list [$net getWire]] {
             if {$wire ne "NULL" && $wire ne ""} {
