@@ -170,6 +170,9 @@ include flow/views.mk
 # signoff's whole run. Hours of work; it does not run in CI.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: final gds
+	@mkdir -p $(BUILD)/logs
+	signoff run signoff/fmux.toml --out $(BUILD)/signoff $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff.log 2>&1 & \
+	command=$$!; \
 	status=0; \
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(BUILD)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory tm2-spacing || status=1; \
@@ -177,5 +180,6 @@ signoff: final gds
 	$(MAKE) --no-print-directory occ-sim reset-xcheck || status=1; \
 	$(MAKE) --no-print-directory occ-sim-final || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
-	signoff run signoff/fmux.toml --out $(BUILD)/signoff $(SIGNOFF_FLAGS) || status=1; \
+	wait $$command || status=1; \
+	tail -n 40 $(BUILD)/logs/signoff.log; \
 	exit $$status
