@@ -2,7 +2,11 @@
 # eco.tcl                 Timing ECO on the routed database
 # -----------------------------------------------------------------------------
 
-set stage_input 5_route.odb
+# Round 1 starts from the routed database, round 2 from round 1's, each with
+# its own extraction.
+set eco_round [expr {[info exists ::env(FMUX_ECO_ROUND)] ? $::env(FMUX_ECO_ROUND) : 1}]
+lassign [dict get {1 {5_route 5_3_eco} 2 {5_3_eco 5_4_eco}} $eco_round] eco_input eco_output
+set stage_input $eco_input.odb
 source flow/common.tcl
 
 set reports $build/reports
@@ -13,7 +17,7 @@ set_propagated_clock [all_clocks]
 
 # extracted in a session of its own
 foreach corner $corners {
-    read_spef -corner $corner $build/5_route.spef
+    read_spef -corner $corner $build/$eco_input.spef
 }
 
 puts "Routed, flow mode"
@@ -69,8 +73,10 @@ global_route -start_incremental
 # extracted parasitics.
 source flow/clock_balance.tcl
 
+# Cells that this round adds have no parasitics until they are routed, so
+# the second round keeps more hold margin.
 set setup_margin 0.02
-set hold_margin  0.02
+set hold_margin  [expr {$eco_round == 1 ? 0.02 : 0.05}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose
 
@@ -123,18 +129,18 @@ dict for {name pins} $eco_after {
 }
 puts "ECO: $changed nets changed"
 
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_$eco_output.rpt
 
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
 
-set route_args [list -output_drc $reports/eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $reports/${eco_output}_drc.rpt -verbose 1]
 if {$changed} {
     detailed_route {*}$route_args
 }
 for {set round 0} {$round < 3} {incr round} {
-    if {![check_antennas -report_file $reports/antenna_eco_$round.log]} {
+    if {![check_antennas -report_file $reports/antenna_${eco_output}_$round.log]} {
         break
     }
     repair_antennas sg13g2_antennanp -iterations 1
@@ -143,10 +149,10 @@ for {set round 0} {$round < 3} {incr round} {
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
-check_antennas -report_file $reports/antenna_eco.log
+check_antennas -report_file $reports/antenna_$eco_output.log
 if {![design_is_routed]} {
     utl::error FLW 501 "Nets are left unrouted after the ECO"
 }
 report_design_area
 
-write_db $build/5_3_eco.odb
+write_db $build/$eco_output.odb

@@ -4,9 +4,10 @@
 
 # Extraction rewrites the router's patches in the session's database, so it
 # runs in a session of its own and the ECO reads its SPEF.
-set stage_input 5_route.odb
+set eco_input [expr {[info exists ::env(FMUX_ECO_ROUND)] && $::env(FMUX_ECO_ROUND) == 2 ? "5_3_eco" : "5_route"}]
+set stage_input $eco_input.odb
 source flow/common.tcl
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/5_route.spef
+write_spef $build/$eco_input.spef
