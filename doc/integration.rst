@@ -66,6 +66,24 @@ are clocked by clk_cell's controller, 12 to 16 by the pclk test gate and
 6 Hand-off views
 ================
 
-The hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF and
-SDC) are not built yet, because the committed flow ends at detailed
-placement. They will come from ``make`` targets of the same Makefile.
+The Makefile builds the hand-off views from the final database into the
+build folder, as listed below. Each Liberty model is written in a session
+with only its corner's libraries loaded and without the SDC's input
+drivers, which the chip supplies.
+
+================================== ==========================================
+File                               Content
+================================== ==========================================
+6_final.gds                        layout, macros and cells merged
+6_final.v, 6_final_pg.v            netlist, without and with supplies
+6_final.spef                       extracted parasitics
+6_final.def                        placed and routed design
+views/fmux.lef                     abstract: pins, obstructions on Metal1 to
+                                   TopMetal1, supply straps on TopMetal2
+views/fmux_MODE_CORNER.lib         timing model for func, shift and capture
+                                   at the slow, typical and fast corners
+constraints/fmux.sdc               constraints of every mode
+================================== ==========================================
+
+The abstract carries no antenna values, so the chip must protect the
+block's pins itself. TopMetal2 is free between the block's straps.

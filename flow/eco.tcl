@@ -69,9 +69,13 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # Routed, the SRAM clock pins and the upper-layer branches come out faster
-# than the global route estimated, so the clock balance is run again on the
-# extracted parasitics.
-source flow/clock_balance.tcl
+# than the global route estimated, so the first round runs the clock balance
+# again on the extracted parasitics. The cells that it inserts read early
+# until they are routed, so the second round leaves the tree alone and only
+# repairs timing.
+if {$eco_round == 1} {
+    source flow/clock_balance.tcl
+}
 
 # Cells that this round adds have no parasitics until they are routed, so
 # the second round keeps more hold margin.

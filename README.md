@@ -66,7 +66,12 @@ and floorplan checks and `signoff run --early`. Other targets:
 | `make reset-xcheck` | four-state reset simulation |
 | `make scan-sim` | shift simulation through every chain of a database |
 | `make tm2-spacing` | TopMetal2 spacing (TM2.bR) of a GDS |
-| `make final gds` | routed database, parasitics and GDS |
+| `make route` | detailed routing with antenna repair |
+| `make eco` | two rounds of timing and clock ECO on the routed database |
+| `make final gds` | final database, netlist, parasitics and GDS |
+| `make views` | LEF abstract and a Liberty model for each mode and corner |
+| `make check-layout` | outline, macros and utilization of the final layout |
+| `make occ-sim-final` | controller acceptance simulation on the final netlist |
 | `make clock-report` | insertion and skew at every corner and mode |
 | `make signoff` | every stage, the project's checks and signoff's whole run |
 
