@@ -37,8 +37,8 @@ R4   The controller's mux switched on raw scan_en     serious  Controller drives
                                                                                                              netlist
 R5   A closed channel gate stopped table access, and  serious  Gate covers mapper and bias balancer only;    bench run ``table``   
      an access during reset stalled APB                        pslverr during reset (9.4, interface 4.4)
-R6   Controllers' own flops near the clock pins gave  serious  Delayed raw-clock branch, counted by the      clock report script
-     1.95 ns of skew                                           skew script (9.3)                             (not yet run)
+R6   Controllers' own flops near the clock pins gave  serious  Delayed raw-clock branch, counted by the      clock report script,
+     1.95 ns of skew                                           skew script (9.3)                             run r08
 R7   tclk was both held low and the pclk capture      minor    Third capture-enable flop and one tclk pulse  controller acceptance
      clock                                                     (9.3)                                         simulation, RTL and final
                                                                                                              netlist

@@ -11,34 +11,42 @@ off.
 
 ![Placed layout](doc/layout.png)
 
-The picture is the placed design of run r06.
+The picture is the routed design of run r08.
 
 ## Targets and results
 
 The table compares the statement of work's targets with the latest
-measured figures. Figures of the layout are from placement with ideal
-clocks until the routed design is signed off.
+measured figures. Layout figures are from run r08, the first whole
+`make signoff` (scripts of commit 37fef95), as signoff measured them with
+parasitics extracted from the final layout, unless the table names the
+project's own script.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| clk_samp setup, slow corner, func and capture | 9.1146 ns | +0.64 ns WNS after placement | r06 | 9cadb98 |
-| clk_cell setup, slow corner, func and capture | 10.0 ns | +1.22 ns WNS after placement | r06 | 9cadb98 |
-| Hold, fast corner, func | 50 ps uncertainty | +0.02 ns after routing (trial, chains not stitched) | r07 | 4c4a05a |
-| Clock insertion | at most 3.5 ns | 3.091 ns worst sink, slow corner (trial) | r07 | 4c4a05a |
-| Skew in each fast domain | at most 0.6 ns | clk_samp 0.991 ns (fails), clk_cell 0.512 ns (trial) | r07 | 4c4a05a |
-| Scan chains | at most 300 flops | 28 chains, at most 286 flops | r06 | 9cadb98 |
+| clk_samp and clk_cell setup, func and capture | 9.1146 and 10.0 ns periods | +0.362 ns WNS slow, +2.81 typical, +3.16 fast | r08 | 37fef95 |
+| Setup, shift (tclk 40 ns) | 40 ns | +2.25 ns WNS slow | r08 | 37fef95 |
+| Hold, func | 50 ps uncertainty | +0.003 ns fast, +0.094 ns slow | r08 | 37fef95 |
+| Hold, shift and capture | 50 ps uncertainty | -0.109 ns shift, -0.081 ns capture (fail) | r08 | 37fef95 |
+| Clock insertion (clock report script) | at most 3.5 ns | 3.101 ns worst sink, slow corner | r08 | 37fef95 |
+| Skew in each fast domain (clock report script) | at most 0.6 ns | clk_samp 0.548 ns, clk_cell 0.347 ns, slow corner | r08 | 37fef95 |
+| Clock-pin slew, typical corner | at most 150 ps | 287 ps, 861 of 7,681 pins over (fail) | r08 | 37fef95 |
+| Scan chains | at most 300 flops | 28 chains: 3 capture enables, then 281 to 286 | r08 | 37fef95 |
 | SFN strobe to first P1 sample | at most 12 cycles | 4 cycles | s02 | 834abb3 |
 | Sample interval after the first superframe | 12 and 12 cycles | 12 and 12 | s02 | 834abb3 |
-| Outline | 4:3, 52% utilization | 2368.8 x 1776.6 um, 51.9% at the floorplan | r06 | 9cadb98 |
-| Routing layers | Metal1 to TopMetal1, TopMetal2 power | routed so, 0 router violations (trial) | r07 | 4c4a05a |
-| Static IR drop | at most 3% per rail | not measured | - | - |
+| Outline | 4:3 | die 2368.8 x 1776.6 um, core 2288.16 x 1716.12 um | r08 | 37fef95 |
+| Utilization | 52% | 51.9% at the floorplan, 55.15% final (fail, layout check) | r08 | 37fef95 |
+| Routing layers | Metal1 to TopMetal1, TopMetal2 power | routed so, 0 router violations, routing and antenna checks pass | r08 | 37fef95 |
+| LVS | clean | pass | r08 | 37fef95 |
+| DRC | clean | not finished when this table was written | r08 | 37fef95 |
+| Static IR drop | at most 3% per rail | 0.047% (0.56 mV) at 53.5 mW, grid fed over all its straps | r08 | 37fef95 |
 | Cell count | about 31,000 (estimate) | 43,167 logic cells at CHANNELS = 3 | r04 | 1da6849 |
-| Bench coverage | 90% of lines and branches | 98.4% and 98.9% | s02 | 834abb3 |
-| Mutants caught | 85% of 30, and 70% of 20 in control | 93.3% and 100% | s02 | 834abb3 |
+| Bench coverage | 90% of lines and branches | 98.4% and 98.9% | r08 | 37fef95 |
+| Mutants caught | 85% of 30, and 70% of 20 in control | 93.3% and 100% | r08 | 37fef95 |
 
-The runs are listed in runs/index.rst; runs s01 and s02 are signoff's
-bench, coverage and mutant checks (runs/s01_source_checks.rst and
-runs/s02_source_checks.rst).
+The skew figure of signoff's own clocks check (1.27 ns) is the spread that
+the timer's skew report gives across related register pairs, not the spread
+of arrivals in one domain, which the project's clock report measures.
+The runs are listed in runs/index.rst.
 
 ## Tools
 
@@ -82,16 +90,16 @@ A stage reruns only when the content of its inputs changes.
 
 The RTL is frozen at commit 9cadb98 (FMUX specification, section 13).
 
-Closed: specification, interface and review table in doc/, reference
-model, RTL at full size, the self-checking bench (eleven runs), the
-controllers' acceptance simulation, the four-state reset check, constraints
-for the three modes, and the flow through detailed placement with stitched
-scan chains.
+Run r08 built the routed GDS with `make signoff` and made signoff's whole
+run in func, shift and capture at the slow, typical and fast corners.
+Hold in shift and capture, clock-pin slew, two SRAM pin slews, ten repair
+buffers' load and the utilization target are missed; each miss stands in
+signoff/pending with its figure and cause, and runs/r08_first_signoff.rst
+gives the diagnosis. The build folder of r08 started empty, but the whole
+chain has not yet been rebuilt in one pass from a clean checkout.
 
-Open: the clock tree, routing and GDS stages are committed, and a first
-trial through them (run r07, on a placement without stitched chains)
-routed clean but missed the skew limit in clk_samp; the fix is in the
-committed tree and has not yet been routed. No whole sign-off run has been
-made, so no IR drop, DRC or LVS figure is claimed. Each open item is listed
-in signoff/pending. Flat timing across a hierarchy does not apply, because
-the block has one level.
+The project's own checks of the final layout (scan shift simulation,
+TopMetal2 spacing, controller acceptance on the final netlist, four-state
+reset check, clock report, hand-off views) pass; the layout check fails on
+utilization. Flat timing across a hierarchy does not apply, because the
+block has one level.
