@@ -21,12 +21,15 @@ round are unchanged. The target then ran signoff's whole run (with
 
 Stage times: synthesis to placement 9 min, clock tree and repairs 10 min,
 global route 9 min, detailed route 52 min, two ECO rounds 12 and 14 min,
-final database and GDS 5 min; signoff's checks other than DRC took 42 min.
+final database and GDS 5 min, signoff's run 79 min (DRC alone 79 min, beside the rest).
 
 2 Result
 ========
 
-The run's DRC was still running when this record was written. Every check that failed is listed in
+Sign-off ends FAIL, because the run read the pending list of before the
+run (see below). Its DRC found 0 violations (the SRAMs are black boxes to
+the deck, and density was not checked), and runs/signoff.csv holds the
+run's figures. Every check that failed is listed in
 signoff/pending with its figure. The main figures are listed below.
 
 ================================================ ===============================================
@@ -41,7 +44,7 @@ scan chains                                      28: 3 (capture enables), then 2
 die and core                                     2368.8 x 1776.6 um, 2288.16 x 1716.12 um (4:3)
 cells and macros over the core                   55.15% (target 52%)
 router violations                                0
-DRC, LVS                                         DRC not finished, LVS passes
+DRC, LVS                                         0 DRC violations, LVS passes
 ================================================ ===============================================
 
 The project's own checks on the final layout: scan shift simulation

@@ -37,7 +37,7 @@ project's own script.
 | Utilization | 52% | 51.9% at the floorplan, 55.15% final (fail, layout check) | r08 | 37fef95 |
 | Routing layers | Metal1 to TopMetal1, TopMetal2 power | routed so, 0 router violations, routing and antenna checks pass | r08 | 37fef95 |
 | LVS | clean | pass | r08 | 37fef95 |
-| DRC | clean | not finished when this table was written | r08 | 37fef95 |
+| DRC | clean | 0 violations with the kit's deck (macros as black boxes, density not checked) | r08 | 37fef95 |
 | Static IR drop | at most 3% per rail | 0.047% (0.56 mV) at 53.5 mW, grid fed over all its straps | r08 | 37fef95 |
 | Cell count | about 31,000 (estimate) | 43,167 logic cells at CHANNELS = 3 | r04 | 1da6849 |
 | Bench coverage | 90% of lines and branches | 98.4% and 98.9% | r08 | 37fef95 |
