@@ -61,15 +61,20 @@ $(BUILD)/5_route.odb: $(STAMPS)/5_route
 # Timing ECO on extracted parasitics
 # -----------------------------------------------------------------------------
 
-eco: $(BUILD)/5_4_eco.odb
+eco: $(BUILD)/5_6_eco.odb
 
-# Two rounds: the second sees the first one's cells routed and extracted.
+# Four rounds, each on the extraction of the one before: two in the flow's
+# own mode, then shift and capture with their own port budgets.
+ECO_INPUTS := flow/eco.tcl flow/clock_balance.tcl flow/clock_slew.tcl $(FLOW_COMMON) constraints/fmux.sdc
+
 $(STAMPS)/5_route_spef: $(BUILD)/5_route.odb flow/eco_extract.tcl $(FLOW_COMMON)
-$(STAMPS)/5_3_eco:      $(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/eco.tcl flow/clock_balance.tcl \
-                        $(FLOW_COMMON) constraints/fmux.sdc
+$(STAMPS)/5_3_eco:      $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(ECO_INPUTS)
 $(STAMPS)/5_3_eco_spef: $(BUILD)/5_3_eco.odb flow/eco_extract.tcl $(FLOW_COMMON)
-$(STAMPS)/5_4_eco:      $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.spef flow/eco.tcl flow/clock_balance.tcl \
-                        $(FLOW_COMMON) constraints/fmux.sdc
+$(STAMPS)/5_4_eco:      $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.spef $(ECO_INPUTS)
+$(STAMPS)/5_4_eco_spef: $(BUILD)/5_4_eco.odb flow/eco_extract.tcl $(FLOW_COMMON)
+$(STAMPS)/5_5_eco:      $(BUILD)/5_4_eco.odb $(BUILD)/5_4_eco.spef $(ECO_INPUTS)
+$(STAMPS)/5_5_eco_spef: $(BUILD)/5_5_eco.odb flow/eco_extract.tcl $(FLOW_COMMON)
+$(STAMPS)/5_6_eco:      $(BUILD)/5_5_eco.odb $(BUILD)/5_5_eco.spef $(ECO_INPUTS)
 
 $(BUILD)/5_route.spef: $(STAMPS)/5_route_spef
 	FMUX_ECO_ROUND=1 $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/logs/5_route_spef.log
@@ -83,13 +88,25 @@ $(BUILD)/5_3_eco.spef: $(STAMPS)/5_3_eco_spef
 $(BUILD)/5_4_eco.odb: $(STAMPS)/5_4_eco
 	FMUX_ECO_ROUND=2 $(OPENROAD_ROUTE) flow/eco.tcl $(STAGE_LOG)
 
+$(BUILD)/5_4_eco.spef: $(STAMPS)/5_4_eco_spef
+	FMUX_ECO_ROUND=3 $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/logs/5_4_eco_spef.log
+
+$(BUILD)/5_5_eco.odb: $(STAMPS)/5_5_eco
+	FMUX_ECO_ROUND=3 $(OPENROAD_ROUTE) flow/eco.tcl $(STAGE_LOG)
+
+$(BUILD)/5_5_eco.spef: $(STAMPS)/5_5_eco_spef
+	FMUX_ECO_ROUND=4 $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/logs/5_5_eco_spef.log
+
+$(BUILD)/5_6_eco.odb: $(STAMPS)/5_6_eco
+	FMUX_ECO_ROUND=4 $(OPENROAD_ROUTE) flow/eco.tcl $(STAGE_LOG)
+
 # -----------------------------------------------------------------------------
 # Final database, reports and GDS
 # -----------------------------------------------------------------------------
 
 final: $(BUILD)/6_final.odb $(BUILD)/reports/final.done
 
-$(STAMPS)/6_final:       $(BUILD)/5_4_eco.odb flow/final.tcl $(FLOW_COMMON)
+$(STAMPS)/6_final:       $(BUILD)/5_6_eco.odb flow/final.tcl $(FLOW_COMMON)
 $(STAMPS)/final_reports: $(BUILD)/6_final.odb flow/final_report.tcl $(FLOW_COMMON) constraints/fmux.sdc
 $(STAMPS)/6_final_gds:   $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
 

@@ -2,10 +2,20 @@
 # eco.tcl                 Timing ECO on the routed database
 # -----------------------------------------------------------------------------
 
-# Round 1 starts from the routed database, round 2 from round 1's, each with
-# its own extraction.
+# Each round starts from the one before and reads its own extraction. The
+# port budgets hang on the clock tree and cannot be read twice in a session,
+# so the shift and capture modes each get a round of their own after the
+# flow's two.
 set eco_round [expr {[info exists ::env(FMUX_ECO_ROUND)] ? $::env(FMUX_ECO_ROUND) : 1}]
-lassign [dict get {1 {5_route 5_3_eco} 2 {5_3_eco 5_4_eco}} $eco_round] eco_input eco_output
+lassign [dict get {
+    1 {5_route 5_3_eco flow}
+    2 {5_3_eco 5_4_eco flow}
+    3 {5_4_eco 5_5_eco shift}
+    4 {5_5_eco 5_6_eco capture}
+} $eco_round] eco_input eco_output eco_mode
+if {$eco_mode ne "flow"} {
+    set ::SIGNOFF_MODE $eco_mode
+}
 set stage_input $eco_input.odb
 source flow/common.tcl
 
@@ -20,7 +30,7 @@ foreach corner $corners {
     read_spef -corner $corner $build/$eco_input.spef
 }
 
-puts "Routed, flow mode"
+puts "Routed, $eco_mode mode"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -70,34 +80,50 @@ global_route -start_incremental
 
 # Routed, the SRAM clock pins and the upper-layer branches come out faster
 # than the global route estimated, so the first round runs the clock balance
-# again on the extracted parasitics. The cells that it inserts read early
-# until they are routed, so the second round leaves the tree alone and only
-# repairs timing.
+# again on the extracted parasitics, then the slew repair behind its delay
+# cells and the repair of slew and capacitance on signal nets. The cells that
+# it inserts read early until they are routed, so the later rounds leave the
+# tree alone and only repair timing.
 if {$eco_round == 1} {
     source flow/clock_balance.tcl
+    source flow/clock_slew.tcl
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
 }
 
 # Cells that this round adds have no parasitics until they are routed, so
-# the second round keeps more hold margin.
+# the later rounds keep more hold margin.
 set setup_margin 0.02
 set hold_margin  [expr {$eco_round == 1 ? 0.02 : 0.05}]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -verbose
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose
 
-# Shift mode. The port budgets cannot be read a second time in one session
-# once they hang on the tree, so only what moves hold is switched: test_mode
-# and the clock muxes' arcs, as the shift mode of the constraints sets them.
-# tclk then reaches every domain, and paths between domains get hold checks.
-set fast_muxes [get_cells {u_occ_samp.u_mux.u_cell u_occ_cell.u_mux.u_cell}]
-set pclk_mux   [get_cells u_pclk_gate.u_mux.u_cell]
-unset_disable_timing -from A0 -to X $fast_muxes
-unset_disable_timing -from A1 -to X $pclk_mux
-set_disable_timing -from A1 -to X $fast_muxes
-set_disable_timing -from A0 -to X $pclk_mux
-set_case_analysis 1 [get_ports test_mode]
-puts "Routed, shift mode"
-report_worst_slack -min
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose
+if {$eco_mode eq "flow"} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -verbose
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose
+
+    # Shift mode, as far as a flow-mode session can see it: only what moves
+    # hold is switched, test_mode and the clock muxes' arcs, as the shift
+    # mode of the constraints sets them. tclk then reaches every domain, and
+    # paths between domains get hold checks. The shift mode's port budgets
+    # come in round 3.
+    set fast_muxes [get_cells {u_occ_samp.u_mux.u_cell u_occ_cell.u_mux.u_cell}]
+    set pclk_mux   [get_cells u_pclk_gate.u_mux.u_cell]
+    unset_disable_timing -from A0 -to X $fast_muxes
+    unset_disable_timing -from A1 -to X $pclk_mux
+    set_disable_timing -from A1 -to X $fast_muxes
+    set_disable_timing -from A0 -to X $pclk_mux
+    set_case_analysis 1 [get_ports test_mode]
+    puts "Routed, shift mode"
+    report_worst_slack -min
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose
+} else {
+
+    # Test modes: hold only. Hold repair keeps the mode's setup slack, and
+    # the flow's rounds have already repaired func, whose fast-clock setup
+    # capture shares.
+    report_tns -min
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose
+    puts "Repaired, $eco_mode mode"
+    report_worst_slack -min
+}
 
 # The cells that kept their master stay where they are; only new and
 # resized cells move.

@@ -4,7 +4,8 @@
 
 # Extraction rewrites the router's patches in the session's database, so it
 # runs in a session of its own and the ECO reads its SPEF.
-set eco_input [expr {[info exists ::env(FMUX_ECO_ROUND)] && $::env(FMUX_ECO_ROUND) == 2 ? "5_3_eco" : "5_route"}]
+set eco_round [expr {[info exists ::env(FMUX_ECO_ROUND)] ? $::env(FMUX_ECO_ROUND) : 1}]
+set eco_input [dict get {1 5_route 2 5_3_eco 3 5_4_eco 4 5_5_eco} $eco_round]
 set stage_input $eco_input.odb
 source flow/common.tcl
 
