@@ -49,7 +49,7 @@ set cell_area  [expr {$cell_area / double($dbu * $dbu)}]
 set macro_area [expr {$macro_area / double($dbu * $dbu)}]
 
 # A quarter of the core width, rounded up to the step that keeps whole rows.
-set core_need [expr {($cell_area + $macro_area) / $target_utilization}]
+set core_need [expr {($cell_area * (1 + $cell_growth / 2) + $macro_area) / $target_utilization}]
 set quarter   [expr {ceil(sqrt($core_need / 12.0) / $size_step) * $size_step}]
 
 set core_width  [expr {4 * $quarter}]

@@ -27,6 +27,12 @@ set fast_libs [list \
 
 set target_utilization 0.52
 
+# The clock tree, the repairs and the ECO add about 16% to the synthesized
+# cells' area (r08: 825,356 um2 at the floorplan, 952,618 um2 final). The
+# core is sized for half of that growth, so that the placed and the final
+# layout lie on either side of the target.
+set cell_growth        0.16
+
 # Core and die are both 4:3. The margins keep that ratio and sit on the
 # cells' grid (0.48 um across, 0.42 um up), and the core's quarter width is
 # a multiple of 2.52 um, so the core holds whole rows and sites exactly.
