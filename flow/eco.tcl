@@ -120,6 +120,33 @@ if {$eco_mode eq "flow"} {
     # the flow's rounds have already repaired func, whose fast-clock setup
     # capture shares.
     report_tns -min
+
+    # Hold repair leaves the paths from input ports alone (scan_in[0] to the
+    # first capture enable in capture), so each endpoint of such a path that
+    # misses gets delay cells in front of it. This comes first, because the
+    # repair below times on its own wire estimates instead of the extraction.
+    for {set round 0} {$round < 3} {incr round} {
+        set misses {}
+        foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 50 -endpoint_path_count 1] {
+            set start [get_full_name [get_property $path startpoint]]
+            if {[llength [get_ports -quiet $start]]} {
+                lappend misses $start [get_full_name [get_property $path endpoint]] [get_property $path slack]
+            }
+        }
+        set added 0
+        foreach {start end slack} $misses {
+            lassign [[sta::sta_to_db_pin [get_pins $end]] getAvgXY] found x y
+            insert_buffer -net [get_full_name [get_nets -of_objects [get_pins $end]]] -load_pins [get_pins $end] \
+                -buffer_cell sg13g2_dlygate4sd1_1 -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                -buffer_name port_hold -net_name port_hold_net
+            puts [format "Port hold: %s to %s, %.3f ns" $start $end $slack]
+            incr added
+        }
+        if {!$added} {
+            break
+        }
+        sta::worst_slack_cmd min
+    }
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose
     puts "Repaired, $eco_mode mode"
     report_worst_slack -min
