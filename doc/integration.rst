@@ -10,8 +10,11 @@ FMUX integration notes
 =======
 
 The FMUX is one hard block, top module ``fmux``, with CHANNELS = 3 and
-28 scan chains. Its outline is a 4:3 rectangle of 2368.8 by 1776.6 um
-(run r06 of the run table). Signals use Metal1 to TopMetal1. The block's
+28 scan chains. Its outline is a 4:3 rectangle of 2409.12 by 1806.84 um
+(run r11 of the run table). It replaces the outline of 2368.8 by 1776.6 um
+stated from run r06, whose core held 55.15% of cells and macros once the
+clock tree, the repairs and the ECO were in, against the 52% that the
+block is built to; the larger core holds 53.02%. Signals use Metal1 to TopMetal1. The block's
 power grid ends in TopMetal2 straps across the block (8 um wide, 6 um
 apart in pairs, 100.8 um pitch), which are its supply pins and where the
 chip's grid joins it.

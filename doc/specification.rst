@@ -544,7 +544,10 @@ cover about 0.85 mm2 at CHANNELS = 3, and at 52% utilization the core is
 about 4.0 mm2, about 2,300 by 1,725 um. The die is a 4:3 rectangle and the
 core keeps the same ratio, with margins in that ratio (40 um east and west,
 30 um north and south). The outline is set by the flow from the synthesized
-area, and the macros are arranged to fit it (section 12).
+area and the area that the clock tree, the repairs and the ECO add later
+(about 16% of the cells' area in run r08), so that the placed and the final
+layout lie on either side of 52%. The macros are arranged to fit it
+(section 12).
 
 11.5 Cell count
 ---------------

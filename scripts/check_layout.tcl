@@ -47,8 +47,8 @@ proc figure {name value target pass} {
 
 # The outline stated in the FMUX integration notes, section 1, which the
 # chip is planned with.
-set stated_width  2368.8
-set stated_height 1776.6
+set stated_width  2409.12
+set stated_height 1806.84
 
 figure "die (um)" [format "%.2f x %.2f" [um [$die dx]] [um [$die dy]]] \
     [format "%.2f x %.2f" $stated_width $stated_height] \
