@@ -43,7 +43,7 @@ $(BUILD)/4_cts.odb: $(STAMPS)/4_cts
 
 route: $(BUILD)/5_route.odb
 
-$(STAMPS)/5_1_grt:  $(BUILD)/4_cts.odb flow/global_route.tcl flow/clock_balance.tcl $(FLOW_COMMON) constraints/fmux.sdc
+$(STAMPS)/5_1_grt:  $(BUILD)/4_cts.odb flow/global_route.tcl flow/clock_balance.tcl flow/clock_common.tcl $(FLOW_COMMON) constraints/fmux.sdc
 $(STAMPS)/5_2_fill: $(BUILD)/5_1_grt.odb flow/fill.tcl $(FLOW_COMMON)
 $(STAMPS)/5_route:  $(BUILD)/5_2_fill.odb flow/route.tcl $(FLOW_COMMON)
 
@@ -65,7 +65,7 @@ eco: $(BUILD)/5_6_eco.odb
 
 # Four rounds, each on the extraction of the one before: two in the flow's
 # own mode, then shift and capture with their own port budgets.
-ECO_INPUTS := flow/eco.tcl flow/clock_balance.tcl flow/clock_slew.tcl $(FLOW_COMMON) constraints/fmux.sdc
+ECO_INPUTS := flow/eco.tcl flow/clock_balance.tcl flow/clock_common.tcl flow/clock_slew.tcl $(FLOW_COMMON) constraints/fmux.sdc
 
 $(STAMPS)/5_route_spef: $(BUILD)/5_route.odb flow/eco_extract.tcl $(FLOW_COMMON)
 $(STAMPS)/5_3_eco:      $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(ECO_INPUTS)

@@ -8,69 +8,10 @@
 # of the controllers' branches do not change. Here the SRAM clock pins and the
 # controllers' flops are brought back to each domain's middle.
 
-set balance_domains {
-    clk_samp u_occ_samp.u_gate.u_cell u_occ_samp samp
-    clk_cell u_occ_cell.u_gate.u_cell u_occ_cell cell
-}
+source flow/clock_common.tcl
+
 set balance_step  0.08
 set balance_cells {sg13g2_dlygate4sd1_1 sg13g2_buf_2}
-
-# The slow corner's late latency of the clock's active edge at a pin, in ns.
-proc clock_latency {name} {
-    set vertex [lindex [[get_pins $name] vertices] 0]
-    set latest ""
-    set paths [$vertex path_iterator rise max]
-    while {[$paths has_next]} {
-        set path [$paths next]
-        if {![regexp {^\S+ slow \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> clock mark]} {
-            continue
-        }
-        set edge [expr {$mark eq "^" ? "rise" : "fall"}]
-        set latency [expr {([$path arrival] - [[sta::find_clock $clock] time $edge]) * 1e9}]
-        if {$latest eq "" || $latency > $latest} {
-            set latest $latency
-        }
-    }
-    $paths finish
-    return $latest
-}
-
-proc middle_of {names} {
-    set values {}
-    foreach name $names {
-        lappend values [clock_latency $name]
-    }
-    return [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
-}
-
-# Sinks behind a net: through buffers, delay cells, inverters and clock
-# gates, down to flop and SRAM clock pins.
-proc clock_sinks {net} {
-    set flops  {}
-    set macros {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst   [$iterm getInst]
-        set master [$inst getMaster]
-        set name   "[$inst getName]/[[$iterm getMTerm] getName]"
-        if {[$master isBlock]} {
-            lappend macros $name
-        } elseif {[regexp {^sg13g2_(buf|dlygate|inv|slgcp)} [$master getName]]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lassign [clock_sinks [$output getNet]] inner_flops inner_macros
-                    lappend flops {*}$inner_flops
-                    lappend macros {*}$inner_macros
-                }
-            }
-        } else {
-            lappend flops $name
-        }
-    }
-    return [list $flops $macros]
-}
 
 set block [ord::get_db_block]
 foreach {clock gate controller domain} $balance_domains {
@@ -103,14 +44,7 @@ foreach {clock gate controller domain} $balance_domains {
 
     # the controller's branch: a delay cell out when it is late, a small one
     # in when it is early
-    set control {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[string match $controller.* $name] && [$inst findITerm CLK] ne "NULL"
-            && ![string match *capture_enable* $name] && ![string match $controller.u_gate.* $name]} {
-            lappend control $name/CLK
-        }
-    }
+    set control [controller_sinks $controller]
     for {set round 0} {$round < 6} {incr round} {
         set gap [expr {[middle_of $control] - $target}]
         puts [format "Balance %-9s controller flops late by %6.3f ns" $clock $gap]
@@ -159,27 +93,12 @@ foreach {clock gate controller domain} $balance_domains {
 set leaf_window 0.42
 set leaf_cells  {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
 
-proc latest_of {names} {
-    set values {}
-    foreach name $names {
-        lappend values [clock_latency $name]
-    }
-    return [tcl::mathfunc::max {*}$values]
-}
-
 set leaf_count 0
 foreach {clock gate controller domain} $balance_domains {
     sta::worst_slack_cmd max
     set root [[[$block findInst $gate] findITerm GCLK] getNet]
     lassign [clock_sinks $root] flops macros
-    set control {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[string match $controller.* $name] && [$inst findITerm CLK] ne "NULL"
-            && ![string match *capture_enable* $name] && ![string match $controller.u_gate.* $name]} {
-            lappend control $name/CLK
-        }
-    }
+    set control [controller_sinks $controller]
     set sinks [concat $flops $macros $control]
 
     for {set round 0} {$round < 3} {incr round} {

@@ -2,12 +2,17 @@
 # clock_slew.tcl          Clock-pin slew repair behind balance cells
 # -----------------------------------------------------------------------------
 
-# Sourced by the ECO's first round after the clock balance, whose procs it
-# uses. The balance's delay cells have a drive of one, and a delay cell that
-# drives a whole leaf leaves slow edges at its flops. Each such leaf gets a
-# buffer behind its driver, and the driver steps down to a shorter delay
-# while the buffer's own delay takes its sinks past the domain's latest sink.
-# The limit holds at the slow corner, where slews exceed the typical corner's.
+# Sourced by the ECO's first round after the clock balance. The balance's
+# delay cells have a drive of one, and a delay cell that drives a whole leaf
+# leaves slow edges at its flops. Each such leaf gets a buffer behind its
+# driver, and the driver steps down to a shorter delay while the buffer's
+# own delay takes its sinks past the domain's latest sink. The limit holds
+# at the slow corner, where slews exceed the typical corner's. A delay cell
+# that the balance has just inserted has no wires yet and reads fast, so a
+# delay cell that drives more than two pins gets its buffer regardless.
+source flow/clock_common.tcl
+
+set block [ord::get_db_block]
 set slew_limit      0.14
 set slew_buffers    {sg13g2_buf_4 sg13g2_buf_8}
 set slew_steps      {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
@@ -25,22 +30,19 @@ foreach {clock gate controller domain} $balance_domains {
     sta::worst_slack_cmd max
     set root [[[$block findInst $gate] findITerm GCLK] getNet]
     lassign [clock_sinks $root] flops macros
-    set control {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[string match $controller.* $name] && [$inst findITerm CLK] ne "NULL"
-            && ![string match *capture_enable* $name] && ![string match $controller.u_gate.* $name]} {
-            lappend control $name/CLK
-        }
-    }
+    set control [controller_sinks $controller]
     set sinks [concat $flops $macros $control]
     set latest [latest_of $sinks]
 
     # slow leaves by the net that feeds them
     set slow {}
     foreach name $sinks {
-        if {[worst_slew $name] > $slew_limit} {
-            dict lappend slow [[$block findITerm $name] getNet] $name
+        set net [[$block findITerm $name] getNet]
+        lassign [$net getFirstOutput] driver
+        set fanout [llength [$net getITerms]]
+        if {[worst_slew $name] > $slew_limit
+            || ([string match sg13g2_dlygate* [[[$driver getInst] getMaster] getName]] && $fanout > 3)} {
+            dict lappend slow $net $name
         }
     }
     puts [format "Slew %-9s %d leaf nets over %.3f ns" $clock [dict size $slow] $slew_limit]

@@ -88,6 +88,41 @@ if {$eco_round == 1} {
     source flow/clock_balance.tcl
     source flow/clock_slew.tcl
     repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+    # repair_design times on wire-load models in this session, because the
+    # extraction is read into the timer only, and signoff's slow corner adds
+    # 12% to the extracted capacitance. A design limit of 0.88 of a drive-1
+    # cell's 300 fF lists the drivers near their limit on the extraction,
+    # and each buffer or inverter among them over 0.88 of its own limit
+    # (300 fF per unit of drive) is sized up.
+    set cap_sizes {1 2 4 8 16}
+    set_max_capacitance 0.264 [current_design]
+    for {set round 0} {$round < 3} {incr round} {
+        sta::with_output_to_variable report {report_check_types -max_capacitance -violators -digits 4}
+        set resized 0
+        foreach line [split $report "\n"] {
+            if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name load]} {
+                continue
+            }
+            set inst   [get_cells -of_objects [get_pins $name]]
+            set master [get_property $inst ref_name]
+            if {![regexp {^(sg13g2_(?:buf|inv))_([0-9]+)$} $master -> family size]} {
+                continue
+            }
+            set step [lsearch $cap_sizes $size]
+            if {$load <= 0.88 * 0.3 * $size || $step < 0 || $step == [llength $cap_sizes] - 1} {
+                continue
+            }
+            set cell ${family}_[lindex $cap_sizes [expr {$step + 1}]]
+            replace_cell $inst $cell
+            puts [format "Capacitance: %s %.3f pF, %s -> %s" $name $load $master $cell]
+            incr resized
+        }
+        if {!$resized} {
+            break
+        }
+    }
+    set_max_capacitance 100 [current_design]
 }
 
 # Cells that this round adds have no parasitics until they are routed, so
