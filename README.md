@@ -11,39 +11,39 @@ off.
 
 ![Placed layout](doc/layout.png)
 
-The picture is the routed design of run r08.
+The picture is the routed design of run r11.
 
 ## Targets and results
 
 The table compares the statement of work's targets with the latest
-measured figures. Layout figures are from run r08, the first whole
-`make signoff` (scripts of commit 37fef95), as signoff measured them with
-parasitics extracted from the final layout, unless the table names the
+measured figures. Layout figures are from run r11, a whole `make signoff`
+from a clean checkout (scripts of commit 6316ff2), as signoff measured them
+with parasitics extracted from the final layout, unless the table names the
 project's own script.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| clk_samp and clk_cell setup, func and capture | 9.1146 and 10.0 ns periods | +0.362 ns WNS slow, +2.81 typical, +3.16 fast | r08 | 37fef95 |
-| Setup, shift (tclk 40 ns) | 40 ns | +2.25 ns WNS slow | r08 | 37fef95 |
-| Hold, func | 50 ps uncertainty | +0.003 ns fast, +0.094 ns slow | r08 | 37fef95 |
-| Hold, shift and capture | 50 ps uncertainty | -0.109 ns shift, -0.081 ns capture (fail) | r08 | 37fef95 |
-| Clock insertion (clock report script) | at most 3.5 ns | 3.101 ns worst sink, slow corner | r08 | 37fef95 |
-| Skew in each fast domain (clock report script) | at most 0.6 ns | clk_samp 0.548 ns, clk_cell 0.347 ns, slow corner | r08 | 37fef95 |
-| Clock-pin slew, typical corner | at most 150 ps | 287 ps, 861 of 7,681 pins over (fail) | r08 | 37fef95 |
-| Scan chains | at most 300 flops | 28 chains: 3 capture enables, then 281 to 286 | r08 | 37fef95 |
+| clk_samp and clk_cell setup, func and capture | 9.1146 and 10.0 ns periods | +0.861 ns WNS slow, +3.32 typical, +3.50 fast | r11 | 6316ff2 |
+| Setup, shift (tclk 40 ns) | 40 ns | +3.12 ns WNS slow | r11 | 6316ff2 |
+| Hold, func | 50 ps uncertainty | +0.026 ns fast, +0.247 ns slow | r11 | 6316ff2 |
+| Hold, shift and capture | 50 ps uncertainty | shift -0.007 ns fast (2 endpoints, fail), +0.026 typical, +0.061 slow; capture +0.026 ns fast | r11 | 6316ff2 |
+| Clock insertion (clock report script) | at most 3.5 ns | 2.776 ns worst sink, slow corner | r11 | 6316ff2 |
+| Skew in each fast domain (clock report script) | at most 0.6 ns | clk_samp 0.593 ns, clk_cell 0.231 ns, slow corner | r11 | 6316ff2 |
+| Clock-pin slew, typical corner | at most 150 ps | 114.7 ps worst pin | r11 | 6316ff2 |
+| Scan chains | at most 300 flops | 28 chains: 3 capture enables, then 281 to 286 | r11 | 6316ff2 |
 | SFN strobe to first P1 sample | at most 12 cycles | 4 cycles | s02 | 834abb3 |
 | Sample interval after the first superframe | 12 and 12 cycles | 12 and 12 | s02 | 834abb3 |
-| Outline | 4:3 | die 2368.8 x 1776.6 um, core 2288.16 x 1716.12 um | r08 | 37fef95 |
-| Utilization | 52% | 51.9% at the floorplan, 55.15% final (fail, layout check) | r08 | 37fef95 |
-| Routing layers | Metal1 to TopMetal1, TopMetal2 power | routed so, 0 router violations, routing and antenna checks pass | r08 | 37fef95 |
-| LVS | clean | pass | r08 | 37fef95 |
-| DRC | clean | 0 violations with the kit's deck (macros as black boxes, density not checked) | r08 | 37fef95 |
-| Static IR drop | at most 3% per rail | 0.047% (0.56 mV) at 53.5 mW, grid fed over all its straps | r08 | 37fef95 |
+| Outline | 4:3 | die 2409.12 x 1806.84 um, core 2328.48 x 1746.36 um | r11 | 6316ff2 |
+| Utilization | 52% | 50.1% at the floorplan, 53.02% final (layout check, 2 points allowed) | r11 | 6316ff2 |
+| Routing layers | Metal1 to TopMetal1, TopMetal2 power | routed so, 0 router violations, routing and antenna checks pass | r11 | 6316ff2 |
+| LVS | clean | pass | r11 | 6316ff2 |
+| DRC | clean | 0 violations with the kit's deck (macros as black boxes, density not checked) | r11 | 6316ff2 |
+| Static IR drop | at most 3% per rail | 0.043% (0.51 mV) at 52.8 mW, grid fed over all its straps | r11 | 6316ff2 |
 | Cell count | about 31,000 (estimate) | 43,167 logic cells at CHANNELS = 3 | r04 | 1da6849 |
-| Bench coverage | 90% of lines and branches | 98.4% and 98.9% | r08 | 37fef95 |
-| Mutants caught | 85% of 30, and 70% of 20 in control | 93.3% and 100% | r08 | 37fef95 |
+| Bench coverage | 90% of lines and branches | 98.4% and 98.9% | r11 | 6316ff2 |
+| Mutants caught | 85% of 30, and 70% of 20 in control | 93.3% and 100% | r11 | 6316ff2 |
 
-The skew figure of signoff's own clocks check (1.27 ns) is the spread that
+The skew figure of signoff's own clocks check (0.79 ns in r11) is the spread that
 the timer's skew report gives across related register pairs, not the spread
 of arrivals in one domain, which the project's clock report measures.
 The runs are listed in runs/index.rst.
@@ -90,16 +90,23 @@ A stage reruns only when the content of its inputs changes.
 
 The RTL is frozen at commit 9cadb98 (FMUX specification, section 13).
 
-Run r08 built the routed GDS with `make signoff` and made signoff's whole
-run in func, shift and capture at the slow, typical and fast corners.
-Hold in shift and capture, clock-pin slew, two SRAM pin slews, ten repair
-buffers' load and the utilization target are missed; each miss stands in
-signoff/pending with its figure and cause, and runs/r08_first_signoff.rst
-gives the diagnosis. The build folder of r08 started empty, but the whole
-chain has not yet been rebuilt in one pass from a clean checkout.
+Run r09 rebuilt every stage with `make signoff` from a clean checkout of
+commit 8e5d738 and made signoff's whole run in func, shift and capture at
+the slow, typical and fast corners. It repeats r08 exactly: every database
+through detailed routing has the same checksum, and signoff ends OPEN with
+r08's misses, all on the pending list. Run r11, also a clean build, carries
+the larger core and the reworked ECO (shift and capture rounds, clock-pin
+slew pass, design repair). Its signoff run ends FAIL only because the clock-pin slew row had nothing left to hold (114.7 ps against 150 ps); what stays open is hold in shift at the fast corner (-0.007 ns, two scan_in paths), two SRAM pin slews and 14 repair buffers' load. Utilization is back within two points of 52%. Each open item stands in
+signoff/pending with its figure and cause, and the records in runs/ give
+the diagnosis.
 
-The project's own checks of the final layout (scan shift simulation,
+Commit c9adc4f, after r11, sizes drivers up on the extraction and buffers
+every wide delay cell of the clock balance, for the misses that r10 and
+r11 left; it has not yet been through a flow run.
+
+The project's own checks of r11's final layout (scan shift simulation,
 TopMetal2 spacing, controller acceptance on the final netlist, four-state
-reset check, clock report, hand-off views) pass; the layout check fails on
-utilization. Flat timing across a hierarchy does not apply, because the
+reset check, clock report, hand-off views) pass. The layout check passes
+once it states r11's outline (commit 0cca3e3); in the run itself it failed
+on the die, because the check still stated the outline of r06. Flat timing across a hierarchy does not apply, because the
 block has one level.
