@@ -63,8 +63,10 @@ Open items
 ----------
 
 * Signoff's LVS finds one short in run r13's layout, between two local
-  nets of channel 0's mapper, which a flat KLayout extraction of the same
-  area does not show (run record r13).
+  nets of channel 0's mapper. The kit's Magic input rules, which signoff's
+  extraction reads, merge two Via1 cuts of the two nets that stand at the
+  minimum spacing of 220 nm. The drawn layout keeps them apart, as
+  ``make lvs-via-merge`` shows (run record r13).
 * The standard's clause text was not available here. The rules follow the
   DVB-T2 transmitter of GNU Radio and the standard's cell counts as that
   implementation tabulates them (FMUX specification, section 4.6).

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# checks.mk               Scan shift, TopMetal2 spacing and idle channels
+# checks.mk               Scan shift, TopMetal2, idle channels, LVS shorts
 # -----------------------------------------------------------------------------
 
 SCAN_ODB     ?= $(BUILD)/3_place.odb
@@ -8,8 +8,11 @@ SCAN_THREADS ?= 2
 TM2_GDS      ?= $(BUILD)/6_final.gds
 IDLE_THREADS ?= 2
 IDLE_CASES   := $(BUILD)/idle_cases
+LVS_REPORT   ?= $(BUILD)/signoff-release/report.json
+LVS_GDS      ?= $(BUILD)/6_final.gds
+LVS_CASES    := $(BUILD)/lvs_via_merge_cases
 
-.PHONY: scan-sim tm2-spacing test-tm2-spacing idle-check test-idle-check
+.PHONY: scan-sim tm2-spacing test-tm2-spacing idle-check test-idle-check lvs-via-merge test-lvs-via-merge
 
 # -----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -66,3 +69,34 @@ test-idle-check:
 	    count=$$((count + 1)); \
 	done; \
 	echo "idle check failed as expected on $$count patches"
+
+# -----------------------------------------------------------------------------
+# Shorts of signoff's LVS against the drawn layout
+# -----------------------------------------------------------------------------
+
+# Each short in LVS_REPORT must be two nets apart in the drawn layout that
+# the kit's Magic via rules join through two cuts at minimum spacing.
+lvs-via-merge:
+	@mkdir -p $(BUILD)/reports
+	$(PYTHON_EXE) scripts/lvs_via_merge.py --report $(LVS_REPORT) --gds $(LVS_GDS) 2>&1 | \
+	    tee $(BUILD)/reports/lvs_via_merge.txt
+
+# The merged case passes, and a drawn bridge, cuts beyond the merge, a
+# miscounted or misplaced short and a missing check fail.
+test-lvs-via-merge:
+	rm -rf $(LVS_CASES)
+	$(PYTHON_EXE) tests/lvs_via_merge/via_merge_cases.py $(LVS_CASES)
+	$(PYTHON_EXE) scripts/lvs_via_merge.py --report $(LVS_CASES)/short.json --gds $(LVS_CASES)/merged.gds | \
+	    grep -q "^LVS VIA MERGE PASS: 1 of 1 shorts"
+	$(PYTHON_EXE) scripts/lvs_via_merge.py --report $(LVS_CASES)/clean.json --gds $(LVS_CASES)/merged.gds | \
+	    grep -q "^LVS VIA MERGE PASS: signoff reported no short"
+	set -e; for case in bridged:short:"joined in the drawn layout" apart:short:"apart in the drawn layout and under" \
+	        merged:miscounted:"2 shorts reported, 1 parsed" merged:unplaced:"no label of u_b/A" \
+	        merged:no_lvs:"holds no lvs check"; do \
+	    gds=$${case%%:*}; rest=$${case#*:}; report=$${rest%%:*}; expected=$${rest#*:}; \
+	    ! $(PYTHON_EXE) scripts/lvs_via_merge.py --report $(LVS_CASES)/$$report.json \
+	        --gds $(LVS_CASES)/$$gds.gds > $(LVS_CASES)/$$gds.$$report.txt; \
+	    cat $(LVS_CASES)/$$gds.$$report.txt; \
+	    grep -q "$$expected" $(LVS_CASES)/$$gds.$$report.txt || { echo "no \"$$expected\""; exit 1; }; \
+	done
+	@echo "via merge check failed as expected on 5 cases"

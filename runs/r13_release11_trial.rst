@@ -86,14 +86,28 @@ power 55.9 against 52.8 mW, wire length 3.07 against 3.00 m). A release run
 compares its figures with the record, so the record must be renewed from a
 run of release 1.1 before the release run can pass.
 
-The short is not understood. The two nets are local to a 125 by 50 um
-area west of the symbol buffers, and meet on the inputs B and C of one
-NOR3 (_66144_) and A1 and A2 of the o21ai next to it (_67050_). A flat
-connectivity extraction in KLayout of that area (Metal1 with its pin
-shapes to Metal5, the vias, GatPoly and Cont), both on the final GDS and on
-the GDS that signoff extracts from, keeps the two nets apart. The router
-reported no violation on them. The next run will show whether the short
-follows this layout or the flow.
+The short is not in the drawn layout. Signoff's LVS reads the GDS into
+Magic with the kit's input rules, which grow each cut of Via1 to Via4 by
+5 nm and then close every gap of up to 210 nm, so that a via array becomes
+one contact. Two single cuts of different nets at the minimum spacing of
+220 nm are merged in the same way. The two nets run side by side to a NOR3
+(_66144_, inputs B and C) and the o21ai beside it (_67050_, inputs A1 and
+A2), and near (269.0, 553.5) um their Via1 cuts stand exactly 220 nm apart.
+Magic's extraction of a 135 by 65 um clip of signoff's GDS, run by hand
+with the kit's Magic setup, joins the two nets, and its shortest path
+between them runs through those two cuts and nothing else. A connectivity
+extraction in KLayout of the same area keeps them apart, and they join
+only when the Via1 to Via4 cuts are sized as the Magic rules size them.
+scripts/lvs_via_merge.py makes that comparison for every short in a
+signoff report (``make lvs-via-merge``) and fails on a short that the
+drawn layout holds, one that the merged cuts do not explain, or a report
+it cannot read (``make test-lvs-via-merge``).
+
+.. code-block:: text
+
+   short 1 (g_channel[0].u_mapper.latch_bb_limit[5] with _30453_): apart in
+   the drawn layout, Via1 cuts 0.220 um apart at (269.04, 553.54)
+   LVS VIA MERGE PASS: 1 of 1 shorts are different-net via cuts at minimum spacing
 
 The project's checks on the final layout passed (scan shift simulation
 through 28 chains, TopMetal2 spacing, views check and layout check, the
@@ -139,4 +153,6 @@ corner on that corner's extraction) give the paths below.
   area now holds 352 entries against the largest set of 182.
 * flow/power_modes.tcl lets the spare flops through, which it had counted
   as registers without a clock (110 in shift, 107 in capture).
-* The LVS short is to be diagnosed on the release run's layout.
+* The LVS short is a fault of the extraction that signoff runs, not of the
+  layout. Where a layout holds such a pair, the item stands in the pending
+  list with a 'tool:' reason and the via merge check in its place.

@@ -71,7 +71,8 @@ The test command is
 It runs the model and table tests, the clock-controller acceptance
 simulation, the four-state reset check, the idle-channel check (the
 testbench's disable and workload runs with a checker on the channels'
-clk_samp gates and arithmetic requests), signoff's lock, design, bench,
+clk_samp gates and arithmetic requests), the via merge check's cases,
+signoff's lock, design, bench,
 coverage and mutant checks, and the flow through global placement with the placement
 and floorplan checks and `signoff run --early`. Other targets:
 
@@ -83,6 +84,7 @@ and floorplan checks and `signoff run --early`. Other targets:
 | `make reset-xcheck` | four-state reset simulation |
 | `make scan-sim` | shift simulation through every chain of a database |
 | `make tm2-spacing` | TopMetal2 spacing (TM2.bR) of a GDS |
+| `make lvs-via-merge` | each short of signoff's LVS compared with the drawn layout and with the kit's Magic via rules (`LVS_REPORT`, `LVS_GDS`) |
 | `make route` | detailed routing with antenna repair |
 | `make eco` | four rounds of ECO on the routed database (clock balance, clock-pin slew, slew and load on the extraction and timing in two, then hold in shift and in capture), then extraction and timing of every mode and corner, with another round while anything is missed |
 | `make final gds` | final database, netlist, parasitics and GDS |
@@ -128,8 +130,10 @@ Run r13 built release 1.1 to the GDS in 2 h 36 min. Timing and the
 electrical limits close in every mode and corner (setup +0.684 ns, hold
 +0.050 ns), the abstract and the pin order are equal to release 1.0's,
 and signoff's checks pass except two. Its LVS reports one short between
-two local nets of channel 0's mapper, which a flat extraction of the same
-area in KLayout does not show, and which is not understood yet. The
+two local nets of channel 0's mapper. The kit's Magic input rules, which
+signoff's extraction reads, merge two Via1 cuts of the two nets at the
+minimum spacing of 220 nm, while the drawn layout keeps the nets apart
+(`make lvs-via-merge`, run record r13). The
 rebuilt check fails on the nine timing models, which follow the new logic
 and are renewed only from the release run. `make release` builds every
 stage from a clean checkout and runs the project's checks, signoff with
