@@ -182,12 +182,12 @@ signoff: final gds view-files
 	signoff run signoff/fmux.toml --out $(BUILD)/signoff $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff.log 2>&1 & \
 	command=$$!; \
 	status=0; \
-	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(BUILD)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory tm2-spacing || status=1; \
-	$(MAKE) --no-print-directory views check-layout || status=1; \
-	$(MAKE) --no-print-directory occ-sim reset-xcheck idle-check || status=1; \
-	$(MAKE) --no-print-directory occ-sim-final || status=1; \
-	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(SUBMAKE) scan-sim SCAN_ODB=$(BUILD)/6_final.odb || status=1; \
+	$(SUBMAKE) tm2-spacing || status=1; \
+	$(SUBMAKE) views check-layout || status=1; \
+	$(SUBMAKE) occ-sim reset-xcheck idle-check || status=1; \
+	$(SUBMAKE) occ-sim-final || status=1; \
+	$(SUBMAKE) clock-report || status=1; \
 	wait $$command || status=1; \
 	tail -n 40 $(BUILD)/logs/signoff.log; \
 	exit $$status
