@@ -46,11 +46,12 @@ again at commit 63dc4a9, which completes it.
 Views
 -----
 
-Run r13, release 1.1's first layout, gave the views below. The release
-run renews the committed ones.
+The committed views are those of run r14, the first run of the release
+target (commit e8d29e1). The release run must rebuild them within
+signoff's tolerance.
 
 ================================== ==========================================
-View                               Against release 1.0 (run r13)
+View                               Against release 1.0 (run r14)
 ================================== ==========================================
 views/fmux.lef                     unchanged
 views/fmux_pins.txt                unchanged
@@ -62,11 +63,15 @@ GDS, netlist, SPEF                 changed (new logic and spare cells)
 Open items
 ----------
 
-* Signoff's LVS finds one short in run r13's layout, between two local
+* The release run, a clean ``make release`` that compares with r14's views
+  and record, has not been run. Run r14 passed every signoff check but
+  the rebuilt and record checks, which compared it with release 1.0.
+* Signoff's LVS found one short in run r13's layout, between two local
   nets of channel 0's mapper. The kit's Magic input rules, which signoff's
   extraction reads, merge two Via1 cuts of the two nets that stand at the
   minimum spacing of 220 nm. The drawn layout keeps them apart, as
-  ``make lvs-via-merge`` shows (run record r13).
+  ``make lvs-via-merge`` shows (run record r13). Run r14's layout holds no
+  such pair and passes, but the router does not avoid the pattern.
 * The standard's clause text was not available here. The rules follow the
   DVB-T2 transmitter of GNU Radio and the standard's cell counts as that
   implementation tabulates them (FMUX specification, section 4.6).

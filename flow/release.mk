@@ -134,12 +134,14 @@ release-summary:
 	summary=$(SUMMARY_OUT).new; \
 	fail() { echo "RELEASE FAIL: $$*" >> $$summary.failures; status=1; }; \
 	rm -f $$summary $$summary.failures; \
-	for run in $(SUMMARY_RELEASE) $(SUMMARY_RECORD) $(SUMMARY_DECK); do \
+	for run in $(SUMMARY_RELEASE) $(SUMMARY_DECK); do \
 	    jq -e .verdict $$run/report.json >/dev/null 2>&1 || fail "no readable report in $$run"; \
 	done; \
 	if [ $$status -ne 0 ]; then cat $$summary.failures; rm -f $$summary.failures; exit 1; fi; \
+	jq -e .verdict $(SUMMARY_RECORD)/report.json >/dev/null 2>&1 || fail "no readable report in $(SUMMARY_RECORD)"; \
 	checks=$$(grep -hE '^[A-Z][A-Z0-9 ]* (PASS|FAIL)|^check_(layout|views)[^:]*: |^FAIL' \
-	    $(SUMMARY_LOGS)/release_checks.log 2>/dev/null | grep -v '^SIGNOFF ' | sort -u); \
+	    $(SUMMARY_LOGS)/release_checks.log 2>/dev/null | grep -v '^SIGNOFF ' | \
+	    grep -vE '^(PASS|FAIL|N/A) +[a-z]+ +[0-9]+ of [0-9]+ items' | sort -u); \
 	reports=$$(cat $(SUMMARY_LOGS)/paths_*.log $(SUMMARY_LOGS)/power_*.log 2>/dev/null | grep '^PATHS \|^POWER MODES '); \
 	{ \
 	echo "FMUX release summary, $$(git describe --always --dirty), $$(date -u '+%Y-%m-%d %H:%M UTC')"; \

@@ -8,49 +8,51 @@ complex sample per channel every 12 cycles of the 109.714 MHz sample clock,
 in step with the SFN strobe. It has three channels and six SRAM macros, and
 is timed in three modes (func, shift, capture). Release 1.0 (commit
 5f62f1b, run r12) is signed off. Release 1.1, whose carrier mapper follows
-the DVB-T2 pilot and P1 rules, is built and timed (run r13) but not yet
-signed off: signoff's LVS finds one short in r13's layout.
+the DVB-T2 pilot and P1 rules, is built and timed (run r14, the first run
+of the release target) but not yet signed off: its release run, a clean
+`make release` that compares with the views and record renewed from r14,
+has not been run.
 
 ![Placed layout](doc/layout.png)
 
-The picture is the routed design of run r13, release 1.1's first layout.
+The picture is the routed design of run r14.
 
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
-figures, those of run r13 (release 1.1's RTL at commit 63dc4a9 and the flow
-of commit b8bbefa), as signoff measured them with parasitics extracted from
-the final layout, unless the table names the project's own script. Run r13
-is a development run, not a release (runs/r13_release11_trial.rst).
+figures, those of run r14 (`make release` of commit 37462c5 from a clean
+checkout), as signoff measured them with parasitics extracted from the
+final layout, unless the table names the project's own script. Run r14
+is not the release (runs/r14_release_target.rst).
 Release 1.0's signed-off figures (run r12) are in its release note.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| clk_samp and clk_cell setup, func and capture | 9.1146 and 10.0 ns periods | +0.684 ns WNS slow, +3.20 typical, +3.42 fast | r13 | b8bbefa |
-| Setup, shift (tclk 40 ns) | 40 ns | +3.35 ns WNS slow, +3.91 typical, +4.02 fast | r13 | b8bbefa |
-| Hold, func and capture | 50 ps uncertainty | +0.050 ns fast, +0.100 typical, +0.159 slow | r13 | b8bbefa |
-| Hold, shift | 50 ps uncertainty | +0.050 ns fast, +0.100 typical, +0.159 slow | r13 | b8bbefa |
-| Slew and capacitance | Liberty's and the SDC's limits | every pin within its limit, every mode and corner (electrical, 28 of 28 items) | r13 | b8bbefa |
-| Clock insertion (clock report script) | at most 3.5 ns | 2.935 ns worst sink (tclk in shift), clk_samp 2.916 ns in func, slow corner | r13 | b8bbefa |
-| Skew in each fast domain (clock report script) | at most 0.6 ns | clk_samp 0.455 ns, clk_cell 0.325 ns, slow corner, every mode | r13 | b8bbefa |
-| Scan chains | at most 300 flops | 28 chains: 3 capture enables, then 281 to 296 | r13 | b8bbefa |
-| SFN strobe to first P1 sample | at most 12 cycles | 4 cycles | r13 | 63dc4a9 |
-| Sample interval after the first superframe | 12 and 12 cycles | 12 and 12 | r13 | 63dc4a9 |
-| Outline | 4:3, die at most 4,440,000 um2 | die 2409.12 x 1806.84 um (4,352,934 um2), core 2328.48 x 1746.36 um, release 1.0's | r13 | b8bbefa |
-| Utilization | 52% | 50.5% at the floorplan, 53.87% final (layout check, 2 points allowed) | r13 | b8bbefa |
-| Routing layers | Metal1 to TopMetal1, TopMetal2 power | routed so, 0 router violations, routing and antenna checks pass | r13 | b8bbefa |
-| LVS | clean | fails: 1 short (g_channel[0].u_mapper.latch_bb_limit[5] with _30453_), not yet understood | r13 | b8bbefa |
-| DRC | clean | 0 violations with the kit's whole deck (862 rules), macros as black boxes, density not checked | r13 | b8bbefa |
-| Clock-pin slew, typical corner | at most 150 ps | 77.7 ps worst pin | r13 | b8bbefa |
-| Static IR drop | at most 3% per rail | 0.033% (0.40 mV) on VDD, 0.049% (0.59 mV) on VSS at 55.9 mW, func, bench workload | r13 | b8bbefa |
-| Static IR drop, shift (power-modes script) | at most 3% per rail | 0.055% on VDD, 0.050% on VSS at 29.3 mW, stated activity | r13 | 0e8e7dc |
-| Cell count | about 31,000 (estimate) | 46,506 cells in the synthesized netlist, 44,202 of them logic once the floorplan removes ABC's 2,304 buffers, at CHANNELS = 3 | r13 | b8bbefa |
-| Spare cells | about 1% of the cells | 55 groups, 440 cells, 165 ties (layout check) | r13 | b8bbefa |
-| Bench coverage | 90% of lines and branches | 98.4% and 98.95% | r13 | 63dc4a9 |
-| Mutants caught | 85% of 30, and 70% of 20 in control | 93.3% and 100% (survivors 15 and 22 caught by the idle check) | r13 | 63dc4a9 |
+| clk_samp and clk_cell setup, func and capture | 9.1146 and 10.0 ns periods | +0.869 ns WNS slow, +3.22 typical, +3.43 fast | r14 | 37462c5 |
+| Setup, shift (tclk 40 ns) | 40 ns | +3.39 ns WNS slow, +3.91 typical, +4.02 fast | r14 | 37462c5 |
+| Hold, func and capture | 50 ps uncertainty | +0.048 ns fast, +0.097 typical, +0.176 slow | r14 | 37462c5 |
+| Hold, shift | 50 ps uncertainty | +0.048 ns fast, +0.097 typical, +0.176 slow | r14 | 37462c5 |
+| Slew and capacitance | Liberty's and the SDC's limits | every pin within its limit, every mode and corner (electrical, 28 of 28 items) | r14 | 37462c5 |
+| Clock insertion (clock report script) | at most 3.5 ns | 2.920 ns worst sink (tclk in shift), clk_samp 2.901 ns in func, slow corner | r14 | 37462c5 |
+| Skew in each fast domain (clock report script) | at most 0.6 ns | clk_samp 0.449 ns, clk_cell 0.314 ns, slow corner, func and capture | r14 | 37462c5 |
+| Scan chains | at most 300 flops | 28 chains: 3 capture enables, then 281 to 296 | r14 | 37462c5 |
+| SFN strobe to first P1 sample | at most 12 cycles | 4 cycles | r14 | 37462c5 |
+| Sample interval after the first superframe | 12 and 12 cycles | 12 and 12 | r14 | 37462c5 |
+| Outline | 4:3, die at most 4,440,000 um2 | die 2409.12 x 1806.84 um (4,352,894 um2), core 2328.48 x 1746.36 um, release 1.0's | r14 | 37462c5 |
+| Utilization | 52% | 50.5% at the floorplan, 53.81% final (layout check, 2 points allowed) | r14 | 37462c5 |
+| Routing layers | Metal1 to TopMetal1, TopMetal2 power | routed so, 0 router violations, routing and antenna checks pass | r14 | 37462c5 |
+| LVS | clean | clean (r13's one short came from the kit's Magic via rules, `make lvs-via-merge`) | r14 | 37462c5 |
+| DRC | clean | 0 violations with the kit's whole deck (862 rules), macros as black boxes, density not checked | r14 | 37462c5 |
+| Clock-pin slew, typical corner | at most 150 ps | 78.3 ps worst pin | r14 | 37462c5 |
+| Static IR drop | at most 3% per rail | 0.033% (0.40 mV) on VDD, 0.046% (0.55 mV) on VSS at 55.5 mW, func, bench workload | r14 | 37462c5 |
+| Static IR drop, shift and capture (power-modes script) | at most 3% per rail | shift 0.055% on VDD, 0.050% on VSS at 29.2 mW; capture 0.090% on VDD, 0.217% on VSS at 103.0 mW; stated activity | r14 | 37462c5 |
+| Cell count | about 31,000 (estimate) | 46,500 cells in the synthesized netlist, 44,194 of them logic once the floorplan removes ABC's 2,304 buffers, at CHANNELS = 3 | r14 | 37462c5 |
+| Spare cells | about 1% of the cells | 55 groups, 440 cells, 165 ties (layout check) | r14 | 37462c5 |
+| Bench coverage | 90% of lines and branches | 98.4% and 98.95% | r14 | 37462c5 |
+| Mutants caught | 85% of 30, and 70% of 20 in control | 93.3% and 100% (survivors 15 and 22 caught by the idle check) | r14 | 37462c5 |
 | DVB-T2 conformance (own test) | the standard's pilot and P1 rules | 32 of 32 facts on the model and the RTL | - | 63dc4a9 |
 
-The skew figure of signoff's own clocks check (0.82 ns in r12) is the spread that
+The skew figure of signoff's own clocks check (0.96 ns in r14) is the spread that
 the timer's skew report gives across related register pairs, not the spread
 of arrivals in one domain, which the project's clock report measures.
 The runs are listed in runs/index.rst.
@@ -126,22 +128,25 @@ The outline, the macro places and the pin spans are now fixed at release
 for metal-only changes. Synthesis maps without the library's wire-load
 models, which took ABC's buffers from 49,733 to 2,304.
 
-Run r13 built release 1.1 to the GDS in 2 h 36 min. Timing and the
-electrical limits close in every mode and corner (setup +0.684 ns, hold
-+0.050 ns), the abstract and the pin order are equal to release 1.0's,
-and signoff's checks pass except two. Its LVS reports one short between
-two local nets of channel 0's mapper. The kit's Magic input rules, which
-signoff's extraction reads, merge two Via1 cuts of the two nets at the
-minimum spacing of 220 nm, while the drawn layout keeps the nets apart
-(`make lvs-via-merge`, run record r13). The
-rebuilt check fails on the nine timing models, which follow the new logic
-and are renewed only from the release run. `make release` builds every
-stage from a clean checkout and runs the project's checks, signoff with
-`--release`, signoff's whole DRC deck, the worst-path excerpts, the power
-of the test modes and the `--record` run, and is the run that signs off
-release 1.1.
+Run r14 is the first run of `make release`, on a clean checkout of commit
+37462c5. It reached the GDS in 2 h 53 min, and timing and the electrical
+limits close in every mode and corner (setup +0.869 ns, hold +0.048 ns).
+Signoff's release run passed 29 checks, LVS and DRC among them, and failed
+only its rebuilt and record checks, which compared the layout with release
+1.0's timing models and figures. The nine models and runs/signoff.csv were
+renewed from r14's build at commit e8d29e1, and the abstract, the pin order
+and the constraint files are unchanged. Release 1.1 is signed off only by
+the next clean run of `make release`, whose layout the placement of a
+second clone shows to be independent of the checkout's path.
 
-The project's own checks of r12's final layout (scan shift simulation,
+Run r13, the layout before it, showed one LVS short between two local
+nets of channel 0's mapper. The kit's Magic input rules, which signoff's
+extraction reads, merge two Via1 cuts of the two nets at the minimum
+spacing of 220 nm, while the drawn layout keeps the nets apart
+(`make lvs-via-merge`, run record r13). A layout with such a pair fails
+signoff's LVS through no fault of its own, and r14 holds none.
+
+The project's own checks of r14's final layout (scan shift simulation,
 TopMetal2 spacing, hand-off views and their check, layout check,
 controller acceptance on the RTL and the final netlist, four-state reset
 check, idle check, clock report in every mode and corner) pass. Signoff's
