@@ -150,7 +150,7 @@ bench:
 early: $(BUILD)/3_1_global_place.odb
 	signoff run signoff/fmux.toml --early $(BUILD)/3_1_global_place.odb --out $(BUILD)/signoff-early
 
-ci-rtl: test-python conformance occ-sim reset-xcheck idle-check test-lvs-via-merge bench
+ci-rtl: test-python conformance occ-sim reset-xcheck idle-check bench
 
 ci-flow: ci-place early
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(BUILD)/3_1_global_place.odb

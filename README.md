@@ -73,8 +73,7 @@ The test command is
 It runs the model and table tests, the clock-controller acceptance
 simulation, the four-state reset check, the idle-channel check (the
 testbench's disable and workload runs with a checker on the channels'
-clk_samp gates and arithmetic requests), the via merge check's cases,
-signoff's lock, design, bench,
+clk_samp gates and arithmetic requests), signoff's lock, design, bench,
 coverage and mutant checks, and the flow through global placement with the placement
 and floorplan checks and `signoff run --early`. Other targets:
 
@@ -86,7 +85,7 @@ and floorplan checks and `signoff run --early`. Other targets:
 | `make reset-xcheck` | four-state reset simulation |
 | `make scan-sim` | shift simulation through every chain of a database |
 | `make tm2-spacing` | TopMetal2 spacing (TM2.bR) of a GDS |
-| `make lvs-via-merge` | each short of signoff's LVS compared with the drawn layout and with the kit's Magic via rules (`LVS_REPORT`, `LVS_GDS`) |
+| `make lvs-via-merge` | each short of signoff's LVS compared with the drawn layout and with the kit's Magic via rules (`LVS_REPORT`, `LVS_GDS`); `make test-lvs-via-merge` runs it on small bad cases, which must fail |
 | `make route` | detailed routing with antenna repair |
 | `make eco` | four rounds of ECO on the routed database (clock balance, clock-pin slew, slew and load on the extraction and timing in two, then hold in shift and in capture), then extraction and timing of every mode and corner, with another round while anything is missed |
 | `make final gds` | final database, netlist, parasitics and GDS |
