@@ -155,3 +155,51 @@ T8   The table bit order was the project's own, so a  serious  S1, S2 and PN loa
      640-entry area was never compared with the                against the largest set of 182 (6, interface
      largest set                                               4.4)
 ==== ================================================ ======== ============================================= ==========================
+
+6 Release 1.0 findings
+======================
+
+A clean build of release 1.0 (commit 5f62f1b) with ``make signoff``, run
+as a new user would run it, passed sign-off and left the findings below.
+Release 1.1 closes them.
+
+==== ================================================ ======== ============================================= ==========================
+ID   Failing case                                     Severity Fix                                           Test or run
+==== ================================================ ======== ============================================= ==========================
+A1   The release verdict came from hand-started,      serious  ``make release``: every stage from a clean    runs r14 and r15
+     interrupted runs on one build folder                      checkout, the project's checks, signoff with
+                                                               ``--release`` in a folder of its own, the
+                                                               whole DRC deck, worst paths and test-mode
+                                                               power beside it, the ``--record`` run after
+                                                               a passing release, one summary that fails on
+                                                               any failure or missing report
+A2   No run record named the worst paths              minor    ``make worst-paths``: three worst setup paths ``make worst-paths``;
+                                                               (slow) and hold paths (fast) of each mode,    excerpts in run records
+                                                               with start, end, group and limit              r14 and r15
+A3   The timing-model sessions reported 370 drivers   minor    They are outputs without a net (r12: the      ``make views``, runs r14
+     without parasitics                                        tree's dummy loads). A model session now      and r15
+                                                               fails on any driver that has a net and no
+                                                               parasitics, and counts the others by cell
+                                                               (r14: 819, 379 dummy loads, the rest spare
+                                                               cells)
+A4   Power and IR drop were measured in func mode     serious  ``make power-modes``: shift (tclk at 25 MHz,  runs r14 and r15
+     only                                                      chains toggling) and capture (the             
+                                                               controllers' two at-speed pulses) with a
+                                                               stated activity, against 3% a rail
+A5   The release run leaves the kit's extra DRC       minor    ``make release-deck``: signoff's whole deck   runs r14 and r15
+     rules out above 10,000 cells                              beside the release run; the summary records
+                                                               its rule count (862)
+A6   1_synth.v held 94,033 cells, 41,734 of them      minor    Synthesis maps without the library's          runs r13 to r15;
+     buf_1 that the floorplan removed; the README              wire-load models, which took ABC's buffers    placement check
+     gave run r04's cell count; the func timing                from 49,733 to 2,304; the README gives the
+     report warned of 4 unconstrained endpoints                run of record's counts. The four endpoints
+                                                               are the first stages of the synchronizers of
+                                                               sfn_strobe and the resets, bounded by
+                                                               set_max_delay (constraints, section
+                                                               "Asynchronous inputs"); the placement check
+                                                               fails on any endpoint that no path search
+                                                               finds bounded
+==== ================================================ ======== ============================================= ==========================
+
+The 2,304 buffers that ABC still writes into 1_synth.v are removed at the
+floorplan; their cause in the mapping script was not found.
