@@ -6,15 +6,35 @@
 FMUX release notes
 ============================
 
-Release 1.1 is in preparation and is not signed off. Release 1.0 is the
-signed-off release, run r12 at commit bfbfe0f, and stays buildable from
-commit 5f62f1b. Its note follows the one of release 1.1.
+Release 1.1 is the signed-off release, run r15 of commit 9dfee36. Release
+1.0, run r12 at commit bfbfe0f, stays buildable from commit 5f62f1b. Its
+note follows the one of release 1.1.
 
 Release 1.1
 ===========
 
-Functional change
------------------
+1 Release
+---------
+
+Release 1.1 hands over the FMUX with the carrier mapper's pilot and P1
+rules made those of the DVB-T2 standard, on release 1.0's outline, macro
+places and pins. How the block is integrated is described in the FMUX
+integration notes.
+
+========================= ==================================================
+Item                      Value
+========================= ==================================================
+Commit                    9dfee36 (views of run r14 from e8d29e1)
+Run                       r15, one uninterrupted ``make release`` from a
+                          clean clone, run record r15
+Sign-off verdict          SIGNOFF PASS fmux: 32 passed, lock included;
+                          not applicable: frozen, levels (``--release``)
+Whole DRC deck            862 rules, 0 violations
+Outline                   2409.12 x 1806.84 um, release 1.0's
+========================= ==================================================
+
+2 Functional change
+-------------------
 
 Release 1.1 makes the carrier mapper's pilot and P1 rules those of the
 DVB-T2 standard (FMUX specification, sections 4.2, 4.3, 4.6 and 6). The
@@ -43,41 +63,75 @@ fixed numbers, and adds 55 groups of spare cells (integration notes,
 section 12). The RTL freeze was lifted for this change only and is declared
 again at commit 63dc4a9, which completes it.
 
-Views
------
+3 Views
+-------
 
-The committed views are those of run r14, the first run of the release
-target (commit e8d29e1). The release run must rebuild them within
-signoff's tolerance.
+The committed views were built from run r14's final database (commit
+e8d29e1). Run r15 built the same layout from a clean checkout, and
+signoff's rebuilt check found its views equal to the committed ones within
+its tolerance.
 
 ================================== ==========================================
-View                               Against release 1.0 (run r14)
+View                               Against release 1.0
 ================================== ==========================================
 views/fmux.lef                     unchanged
 views/fmux_pins.txt                unchanged
 views/fmux_MODE.sdc                unchanged
 views/fmux_MODE_CORNER.lib         changed, all nine (new timing of the logic)
-GDS, netlist, SPEF                 changed (new logic and spare cells)
+GDS, netlist, SPEF                 changed (new logic and spare cells),
+                                   built by the flow, not committed
 ================================== ==========================================
 
-Open items
-----------
+4 Results
+---------
 
-* The release run, a clean ``make release`` that compares with r14's views
-  and record, has not been run. Run r14 passed every signoff check but
-  the rebuilt and record checks, which compared it with release 1.0.
-* Signoff's LVS found one short in run r13's layout, between two local
-  nets of channel 0's mapper. The kit's Magic input rules, which signoff's
-  extraction reads, merge two Via1 cuts of the two nets that stand at the
-  minimum spacing of 220 nm. The drawn layout keeps them apart, as
-  ``make lvs-via-merge`` shows (run record r13). Run r14's layout holds no
-  such pair and passes, but the router does not avoid the pattern.
+The figures of run r15 are signoff's on the final layout unless the table
+names the project's own script.
+
+============================================ ================== ==========================
+Figure                                       Target             Run r15
+============================================ ================== ==========================
+setup WNS, func and capture, slow/typ/fast   >= 0               +0.869 / +3.220 / +3.433 ns
+setup WNS, shift, slow/typ/fast              >= 0               +3.391 / +3.914 / +4.020 ns
+hold WNS, every mode, fast/typ/slow          >= 0               +0.048 / +0.097 / +0.176 ns
+electrical items within limits               all                28 of 28
+worst clock insertion, slow (clock           <= 3.5 ns          2.920 ns (tclk into
+report)                                                         clk_samp, shift)
+skew, slow, clk_samp / clk_cell (clock       <= 0.6 ns          0.449 / 0.314 ns
+report)
+clock-pin slew, typical                      <= 150 ps          78.3 ps
+utilization, final                           52%, 2 points      53.81%
+static IR drop, func (VDD / VSS)             <= 3% per rail     0.033% / 0.046%, 55.5 mW
+static IR drop, shift (power modes)          <= 3% per rail     0.055% / 0.050%, 29.2 mW
+static IR drop, capture (power modes)        <= 3% per rail     0.090% / 0.217%, 103.0 mW
+cells, synthesized / logic / registers       about 31,000       46,500 / 44,194 / 7,846
+DRC, LVS                                     clean              0 (whole deck), clean
+============================================ ================== ==========================
+
+5 Known limitations
+-------------------
+
 * The standard's clause text was not available here. The rules follow the
   DVB-T2 transmitter of GNU Radio and the standard's cell counts as that
   implementation tabulates them (FMUX specification, section 4.6).
 * The conformance test loads only the few continual-pilot and
   reserved-carrier positions that are recorded, so the full 8K and 32K
   lists and the data-symbol cell counts are checked on the model alone.
+* The router does not avoid Via1 to Via4 cuts of different nets at the
+  minimum spacing of 220 nm. The kit's Magic input rules, which signoff's
+  extraction reads, merge such a pair into one contact, as happened in run
+  r13's layout; ``make lvs-via-merge`` tells such a short from a drawn
+  one. Runs r14 and r15 hold no such pair.
+* ABC still writes 2,304 buffers into the synthesized netlist, which the
+  floorplan removes; their cause was not found.
+* The placement repair's margin of 1.1 ns is set by runs, not derived.
+* Signoff's mutant check keeps survivors 15 and 22, which change nothing
+  at the ports. The idle check catches both from the design's internal
+  nets.
+* The timing models keep release 1.0's limitations (section 4 of its
+  note): no OCV derate or clock uncertainty, single setup and hold
+  figures, the latest clock-to-output only.
+* DRC runs with the macros as black boxes and without the density rules.
 
 Release 1.0
 ===========

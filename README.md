@@ -6,53 +6,51 @@ OFDM carriers with their pilots, passes them to the IFFT, builds the P1
 symbol from the IFFT's samples, fills FEF parts with noise, and sends one
 complex sample per channel every 12 cycles of the 109.714 MHz sample clock,
 in step with the SFN strobe. It has three channels and six SRAM macros, and
-is timed in three modes (func, shift, capture). Release 1.0 (commit
-5f62f1b, run r12) is signed off. Release 1.1, whose carrier mapper follows
-the DVB-T2 pilot and P1 rules, is built and timed (run r14, the first run
-of the release target) but not yet signed off: its release run, a clean
-`make release` that compares with the views and record renewed from r14,
-has not been run.
+is timed in three modes (func, shift, capture). Release 1.1, whose carrier
+mapper follows the DVB-T2 pilot and P1 rules, is signed off: run r15, one
+uninterrupted `make release` of commit 9dfee36 from a clean checkout, ended
+SIGNOFF PASS in every mode and corner (FMUX release notes, release 1.1).
+Release 1.0 (commit 5f62f1b, run r12) stays buildable from its commit.
 
 ![Placed layout](doc/layout.png)
 
-The picture is the routed design of run r14.
+The picture is the routed design of run r15.
 
 ## Targets and results
 
-The table compares the specification's targets with the latest measured
-figures, those of run r14 (`make release` of commit 37462c5 from a clean
-checkout), as signoff measured them with parasitics extracted from the
-final layout, unless the table names the project's own script. Run r14
-is not the release (runs/r14_release_target.rst).
-Release 1.0's signed-off figures (run r12) are in its release note.
+The table compares the specification's targets with the figures of run
+r15 (`make release` of commit 9dfee36 from a clean checkout), as signoff
+measured them with parasitics extracted from the final layout, unless the
+table names the project's own script. Release 1.0's figures (run r12) are
+in its release note.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| clk_samp and clk_cell setup, func and capture | 9.1146 and 10.0 ns periods | +0.869 ns WNS slow, +3.22 typical, +3.43 fast | r14 | 37462c5 |
-| Setup, shift (tclk 40 ns) | 40 ns | +3.39 ns WNS slow, +3.91 typical, +4.02 fast | r14 | 37462c5 |
-| Hold, func and capture | 50 ps uncertainty | +0.048 ns fast, +0.097 typical, +0.176 slow | r14 | 37462c5 |
-| Hold, shift | 50 ps uncertainty | +0.048 ns fast, +0.097 typical, +0.176 slow | r14 | 37462c5 |
-| Slew and capacitance | Liberty's and the SDC's limits | every pin within its limit, every mode and corner (electrical, 28 of 28 items) | r14 | 37462c5 |
-| Clock insertion (clock report script) | at most 3.5 ns | 2.920 ns worst sink (tclk in shift), clk_samp 2.901 ns in func, slow corner | r14 | 37462c5 |
-| Skew in each fast domain (clock report script) | at most 0.6 ns | clk_samp 0.449 ns, clk_cell 0.314 ns, slow corner, func and capture | r14 | 37462c5 |
-| Scan chains | at most 300 flops | 28 chains: 3 capture enables, then 281 to 296 | r14 | 37462c5 |
-| SFN strobe to first P1 sample | at most 12 cycles | 4 cycles | r14 | 37462c5 |
-| Sample interval after the first superframe | 12 and 12 cycles | 12 and 12 | r14 | 37462c5 |
-| Outline | 4:3, die at most 4,440,000 um2 | die 2409.12 x 1806.84 um (4,352,894 um2), core 2328.48 x 1746.36 um, release 1.0's | r14 | 37462c5 |
-| Utilization | 52% | 50.5% at the floorplan, 53.81% final (layout check, 2 points allowed) | r14 | 37462c5 |
-| Routing layers | Metal1 to TopMetal1, TopMetal2 power | routed so, 0 router violations, routing and antenna checks pass | r14 | 37462c5 |
-| LVS | clean | clean (r13's one short came from the kit's Magic via rules, `make lvs-via-merge`) | r14 | 37462c5 |
-| DRC | clean | 0 violations with the kit's whole deck (862 rules), macros as black boxes, density not checked | r14 | 37462c5 |
-| Clock-pin slew, typical corner | at most 150 ps | 78.3 ps worst pin | r14 | 37462c5 |
-| Static IR drop | at most 3% per rail | 0.033% (0.40 mV) on VDD, 0.046% (0.55 mV) on VSS at 55.5 mW, func, bench workload | r14 | 37462c5 |
-| Static IR drop, shift and capture (power-modes script) | at most 3% per rail | shift 0.055% on VDD, 0.050% on VSS at 29.2 mW; capture 0.090% on VDD, 0.217% on VSS at 103.0 mW; stated activity | r14 | 37462c5 |
-| Cell count | about 31,000 (estimate) | 46,500 cells in the synthesized netlist, 44,194 of them logic once the floorplan removes ABC's 2,304 buffers, at CHANNELS = 3 | r14 | 37462c5 |
-| Spare cells | about 1% of the cells | 55 groups, 440 cells, 165 ties (layout check) | r14 | 37462c5 |
-| Bench coverage | 90% of lines and branches | 98.4% and 98.95% | r14 | 37462c5 |
-| Mutants caught | 85% of 30, and 70% of 20 in control | 93.3% and 100% (survivors 15 and 22 caught by the idle check) | r14 | 37462c5 |
+| clk_samp and clk_cell setup, func and capture | 9.1146 and 10.0 ns periods | +0.869 ns WNS slow, +3.22 typical, +3.43 fast | r15 | 9dfee36 |
+| Setup, shift (tclk 40 ns) | 40 ns | +3.39 ns WNS slow, +3.91 typical, +4.02 fast | r15 | 9dfee36 |
+| Hold, func and capture | 50 ps uncertainty | +0.048 ns fast, +0.097 typical, +0.176 slow | r15 | 9dfee36 |
+| Hold, shift | 50 ps uncertainty | +0.048 ns fast, +0.097 typical, +0.176 slow | r15 | 9dfee36 |
+| Slew and capacitance | Liberty's and the SDC's limits | every pin within its limit, every mode and corner (electrical, 28 of 28 items) | r15 | 9dfee36 |
+| Clock insertion (clock report script) | at most 3.5 ns | 2.920 ns worst sink (tclk in shift), clk_samp 2.901 ns in func, slow corner | r15 | 9dfee36 |
+| Skew in each fast domain (clock report script) | at most 0.6 ns | clk_samp 0.449 ns, clk_cell 0.314 ns, slow corner, func and capture | r15 | 9dfee36 |
+| Scan chains | at most 300 flops | 28 chains: 3 capture enables, then 281 to 296 | r15 | 9dfee36 |
+| SFN strobe to first P1 sample | at most 12 cycles | 4 cycles | r15 | 9dfee36 |
+| Sample interval after the first superframe | 12 and 12 cycles | 12 and 12 | r15 | 9dfee36 |
+| Outline | 4:3, die at most 4,440,000 um2 | die 2409.12 x 1806.84 um (4,352,894 um2), core 2328.48 x 1746.36 um, release 1.0's | r15 | 9dfee36 |
+| Utilization | 52% | 50.5% at the floorplan, 53.81% final (layout check, 2 points allowed) | r15 | 9dfee36 |
+| Routing layers | Metal1 to TopMetal1, TopMetal2 power | routed so, 0 router violations, routing and antenna checks pass | r15 | 9dfee36 |
+| LVS | clean | clean | r15 | 9dfee36 |
+| DRC | clean | 0 violations with the kit's whole deck (862 rules), macros as black boxes, density not checked | r15 | 9dfee36 |
+| Clock-pin slew, typical corner | at most 150 ps | 78.3 ps worst pin | r15 | 9dfee36 |
+| Static IR drop | at most 3% per rail | 0.033% (0.40 mV) on VDD, 0.046% (0.55 mV) on VSS at 55.5 mW, func, bench workload | r15 | 9dfee36 |
+| Static IR drop, shift and capture (power-modes script) | at most 3% per rail | shift 0.055% on VDD, 0.050% on VSS at 29.2 mW; capture 0.090% on VDD, 0.217% on VSS at 103.0 mW; stated activity | r15 | 9dfee36 |
+| Cell count | about 31,000 (estimate) | 46,500 cells in the synthesized netlist, 44,194 of them logic once the floorplan removes ABC's 2,304 buffers, at CHANNELS = 3 | r15 | 9dfee36 |
+| Spare cells | about 1% of the cells | 55 groups, 440 cells, 165 ties (layout check) | r15 | 9dfee36 |
+| Bench coverage | 90% of lines and branches | 98.4% and 98.95% | r15 | 9dfee36 |
+| Mutants caught | 85% of 30, and 70% of 20 in control | 93.3% and 100% (survivors 15 and 22 caught by the idle check) | r15 | 9dfee36 |
 | DVB-T2 conformance (own test) | the standard's pilot and P1 rules | 32 of 32 facts on the model and the RTL | - | 63dc4a9 |
 
-The skew figure of signoff's own clocks check (0.96 ns in r14) is the spread that
+The skew figure of signoff's own clocks check (0.96 ns in r15) is the spread that
 the timer's skew report gives across related register pairs, not the spread
 of arrivals in one domain, which the project's clock report measures.
 The runs are listed in runs/index.rst.
@@ -105,51 +103,41 @@ A stage reruns only when the content of its inputs changes.
 
 ## Status
 
-Release 1.0 is run r12 at commit bfbfe0f. Signoff's whole run with
-`--release` on r12's build ended SIGNOFF PASS in every mode and corner.
-It stays buildable from commit 5f62f1b.
+Release 1.1 is signed off. Run r15 is `make release` on a clean clone of
+commit 9dfee36, started once and not touched: every stage, the project's
+checks, signoff with `--release` (SIGNOFF PASS, lock included), signoff's
+whole DRC deck (862 rules, 0 violations), the worst paths, power in shift
+and capture, and the `--record` run after the release run
+(run record r15). Its databases are byte for byte those of run r14, from
+which the committed timing models and runs/signoff.csv were taken.
 
-Release 1.1 changes the carrier mapper, the RTL freeze having been lifted
-for that change only (FMUX specification, section 13). The reference
+Release 1.1 changes the carrier mapper only, the RTL freeze having been
+lifted for that change (FMUX specification, section 13): the reference
 sequence, the P1 scrambler and encoder starts, the P2 reserved carriers and
 extended-carrier band, the K_EXT offsets and the order of the scattered and
-continual pilots follow the DVB-T2 standard, as the specification's
-section 4.6 sets out with the figures that verification checks. The
-standard's clause text was not available here, so the rules follow a
-public implementation of it and its tabulated cell counts. The conformance
-test (`make conformance`) checks 32 recorded facts on the model and the RTL,
-and `make test-conformance-1.0` shows release 1.0's RTL missing 26 of them.
-The bench passes its 18 items on the new cases, with coverage of 98.4% of
-lines and 98.95% of branches and the same two mutant survivors.
+continual pilots follow the DVB-T2 standard, as the specification's section
+4.6 sets out. The standard's clause text was not available here, so the
+rules follow a public implementation of it and its tabulated cell counts.
+`make conformance` checks 32 recorded facts on the model and the RTL, and
+`make test-conformance-1.0` shows release 1.0's RTL missing 26 of them. The
+outline, macro places and pin spans are release 1.0's, and 55 groups of
+spare cells stand on a grid for metal-only changes. The abstract, the pin
+order and the constraint views are unchanged; the nine timing models are
+new.
 
-The outline, the macro places and the pin spans are now fixed at release
-1.0's numbers, and 55 groups of spare cells (440 cells) stand on a grid
-for metal-only changes. Synthesis maps without the library's wire-load
-models, which took ABC's buffers from 49,733 to 2,304.
+Open items, also in the release note:
 
-Run r14 is the first run of `make release`, on a clean checkout of commit
-37462c5. It reached the GDS in 2 h 53 min, and timing and the electrical
-limits close in every mode and corner (setup +0.869 ns, hold +0.048 ns).
-Signoff's release run passed 29 checks, LVS and DRC among them, and failed
-only its rebuilt and record checks, which compared the layout with release
-1.0's timing models and figures. The nine models and runs/signoff.csv were
-renewed from r14's build at commit e8d29e1, and the abstract, the pin order
-and the constraint files are unchanged. Release 1.1 is signed off only by
-the next clean run of `make release`, whose layout the placement of a
-second clone shows to be independent of the checkout's path.
+- The router does not avoid Via1 to Via4 cuts of different nets at the
+  minimum spacing, which the kit's Magic input rules, read by signoff's
+  LVS, merge into a short (run r13). r14 and r15 hold none;
+  `make lvs-via-merge` tells such a short from a drawn one.
+- ABC still writes 2,304 buffers into the synthesized netlist, which the
+  floorplan removes.
+- The conformance test loads only the recorded continual-pilot and
+  reserved-carrier positions into the RTL; the full 8K and 32K lists are
+  checked on the model.
+- Signoff's mutant check counts survivors 15 and 22, which change nothing
+  at the ports; the idle check catches both from internal nets.
 
-Run r13, the layout before it, showed one LVS short between two local
-nets of channel 0's mapper. The kit's Magic input rules, which signoff's
-extraction reads, merge two Via1 cuts of the two nets at the minimum
-spacing of 220 nm, while the drawn layout keeps the nets apart
-(`make lvs-via-merge`, run record r13). A layout with such a pair fails
-signoff's LVS through no fault of its own, and r14 holds none.
-
-The project's own checks of r14's final layout (scan shift simulation,
-TopMetal2 spacing, hand-off views and their check, layout check,
-controller acceptance on the RTL and the final netlist, four-state reset
-check, idle check, clock report in every mode and corner) pass. Signoff's
-mutant check still counts survivors 15 and 22, which change nothing that
-the bench may observe; the idle check catches both, as two fault cases of
-the sign-off configuration show. Flat timing across a hierarchy does not
-apply, because the block has one level.
+The block has one level of hierarchy, so flat timing across partitions
+does not apply.
