@@ -5,18 +5,26 @@
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-BUILD_DIR   ?= build/fmux
+# LEVEL is fmux (three channels, as released) or fmux4, the four-channel
+# derivative, whose top rtl/levels/fmux4.v changes only fmux's parameters.
+LEVEL       ?= fmux
+BUILD_DIR   ?= build/$(LEVEL)
 THREADS     ?= 4
+ifeq ($(LEVEL),fmux)
 FMUX_RTL    ?= $(wildcard rtl/*.v)
+else
+FMUX_RTL    ?= rtl/levels/$(LEVEL).v $(filter-out rtl/fmux.v,$(wildcard rtl/*.v))
+endif
 
 BUILD       := $(abspath $(BUILD_DIR))
 ORFS        := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                DESIGN_CONFIG=$(abspath flow/config.mk) \
                WORK_HOME=$(BUILD)/orfs \
                NUM_CORES=$(THREADS) \
+               FMUX_LEVEL=$(LEVEL) \
                FMUX_RTL="$(abspath $(FMUX_RTL))"
-ORFS_OUT    := $(BUILD)/orfs/results/ihp-sg13g2/fmux/base
-OPENROAD    := FMUX_BUILD=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS)
+ORFS_OUT    := $(BUILD)/orfs/results/ihp-sg13g2/$(LEVEL)/base
+OPENROAD    := FMUX_BUILD=$(BUILD) FMUX_LEVEL=$(LEVEL) QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS)
 MODES       := func shift capture
 STAGE_LOG    = 2>&1 | tee $(BUILD)/logs/$(basename $(notdir $@)).log
 
@@ -51,13 +59,13 @@ $(BUILD)/1_synth.odb: $(STAMPS)/1_synth
 	$(ORFS) synth 2>&1 | tee $(BUILD)/logs/1_synth.log
 	cp $(ORFS_OUT)/1_2_yosys.v $(BUILD)/1_synth.v
 	cp $(ORFS_OUT)/1_synth.odb $@
-	cp $(BUILD)/orfs/reports/ihp-sg13g2/fmux/base/synth_stat.txt $(BUILD)/reports/synth_stat.txt
+	cp $(BUILD)/orfs/reports/ihp-sg13g2/$(LEVEL)/base/synth_stat.txt $(BUILD)/reports/synth_stat.txt
 
 # -----------------------------------------------------------------------------
 # Floorplan, pins, scan, spare cells and power grid
 # -----------------------------------------------------------------------------
 
-FLOW_COMMON := flow/settings.tcl flow/common.tcl
+FLOW_COMMON := flow/settings.tcl flow/common.tcl flow/levels/$(LEVEL).tcl
 
 floorplan: $(BUILD)/2_floorplan.odb
 
@@ -132,32 +140,55 @@ clean-flow:
 # Tests and CI
 # -----------------------------------------------------------------------------
 
-.PHONY: ci ci-rtl ci-flow test-python occ-sim reset-xcheck bench early
+.PHONY: ci ci-rtl ci-flow ci-rtl-fmux4 ci-flow-fmux4 test-python level-tops test-level-checks occ-sim reset-xcheck test-reset-xcheck bench early
 
 test-python:
 	python3 -m pytest -q tests
+
+# The derivative's top must be what its generator makes of rtl/fmux.v.
+level-tops:
+	scripts/make_level_top fmux4 --check
 
 occ-sim:
 	BUILD_DIR=$(BUILD)/occtest tests/occ/run.sh
 
 reset-xcheck:
-	BUILD_DIR=$(BUILD)/reset_xcheck scripts/reset_xcheck
+	FMUX_LEVEL=$(LEVEL) BUILD_DIR=$(BUILD)/reset_xcheck scripts/reset_xcheck
+
+# a bench whose ports do not match the level's top must fail the check
+test-reset-xcheck:
+	FMUX_LEVEL=$(LEVEL) tests/xcheck/bad_width.sh $(BUILD)/xcheck_bad_width
 
 # signoff's own checks of the sources; its verdict is its last line
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
+
 bench:
-	signoff run signoff/fmux.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
+	signoff run signoff/$(LEVEL).toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff-bench
 
 early: $(BUILD)/3_1_global_place.odb
-	signoff run signoff/fmux.toml --early $(BUILD)/3_1_global_place.odb --out $(BUILD)/signoff-early
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/3_1_global_place.odb --out $(BUILD)/signoff-early
 
-ci-rtl: test-python conformance occ-sim reset-xcheck idle-check bench
+ci-rtl: test-python level-tops conformance occ-sim reset-xcheck test-reset-xcheck idle-check bench
 
-ci-flow: ci-place early
+# the floorplan, placement and clock checks on another level's database and
+# on an unknown level, each of which must fail
+test-level-checks: $(BUILD)/3_1_global_place.odb
+	FMUX_LEVEL=$(LEVEL) tests/layout/level_cases.sh $(BUILD)/3_1_global_place.odb $(BUILD)/level_cases
+
+ci-flow: ci-place early test-level-checks
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(BUILD)/3_1_global_place.odb
 
-# The sources' checks and the flow run side by side.
+# fmux4's sources get signoff's lock, design and bench checks in CI; its
+# coverage and mutants run in the release run.
+ci-rtl-fmux4:
+	$(MAKE) --no-print-directory LEVEL=fmux4 bench BENCH_CHECKS=lock,design,bench
+
+ci-flow-fmux4:
+	$(MAKE) --no-print-directory LEVEL=fmux4 ci-flow
+
+# The sources' checks and both levels' flows run side by side.
 ci:
-	$(MAKE) --no-print-directory -j2 --output-sync=target ci-rtl ci-flow
+	$(MAKE) --no-print-directory -j4 --output-sync=target ci-rtl ci-flow ci-rtl-fmux4 ci-flow-fmux4
 
 include flow/checks.mk
 include flow/occ.mk
@@ -179,7 +210,7 @@ include flow/release.mk
 # the committed ones in views/.
 signoff: final gds view-files
 	@mkdir -p $(BUILD)/logs
-	signoff run signoff/fmux.toml --out $(BUILD)/signoff $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff.log 2>&1 & \
+	signoff run signoff/$(LEVEL).toml --out $(BUILD)/signoff $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff.log 2>&1 & \
 	command=$$!; \
 	status=0; \
 	$(SUBMAKE) scan-sim SCAN_ODB=$(BUILD)/6_final.odb || status=1; \

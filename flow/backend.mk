@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 ROUTE_THREADS  ?= 8
-OPENROAD_ROUTE := FMUX_BUILD=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(ROUTE_THREADS)
+OPENROAD_ROUTE := FMUX_BUILD=$(BUILD) FMUX_LEVEL=$(LEVEL) QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(ROUTE_THREADS)
 CLOCK_ODB      ?= $(BUILD)/6_final.odb
 CLOCK_SPEF     ?= $(if $(filter $(BUILD)/6_final.odb,$(CLOCK_ODB)),$(BUILD)/6_final.spef)
 KLAYOUT_TECH   := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
@@ -139,7 +139,7 @@ $(BUILD)/klayout.lyt: $(KLAYOUT_TECH) flow/backend.mk
 
 $(BUILD)/6_final.gds: $(STAMPS)/6_final_gds
 	cd $(BUILD) && GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
-	    QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=fmux -rd in_def=6_final.def \
+	    QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(LEVEL) -rd in_def=6_final.def \
 	    -rd in_files="$(GDS_INPUTS)" -rd seal_file="" -rd out_file=6_final.gds \
 	    -rd tech_file=klayout.lyt -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/6_gds.log

@@ -10,9 +10,10 @@ SRAMS     := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist
 # Design
 # ------------------------------------------------------------------------------
 
+FMUX_LEVEL               ?= fmux
 export PLATFORM           = ihp-sg13g2
-export DESIGN_NAME        = fmux
-export DESIGN_NICKNAME    = fmux
+export DESIGN_NAME        = $(FMUX_LEVEL)
+export DESIGN_NICKNAME    = $(FMUX_LEVEL)
 FMUX_RTL                 ?= $(wildcard $(FMUX_ROOT)/rtl/*.v)
 export VERILOG_FILES      = $(FMUX_RTL)
 export SDC_FILE           = $(FMUX_ROOT)/constraints/fmux.sdc

@@ -17,9 +17,8 @@ set die_height [expr {[$die yMax] / double($dbu)}]
 # Spreads pins evenly over a span of one edge, in the order given, each on a
 # routing track and touching the die boundary. North and south pins are on
 # the vertical layer, east and west pins on the horizontal one. The spans are
-# release 1.0's (run r12), in um along the edge, and stay fixed with the
-# outline and the macros, so a pin moves only if its group gains or loses a
-# port.
+# the level's, in um along the edge, and stay fixed with the outline and the
+# macros, so a pin moves only if its group gains or loses a port.
 proc place_edge_pins {names edge from to} {
     global die_width die_height pin_layer_vertical pin_layer_horizontal pin_pitch_x pin_pitch_y
     set step [expr {($to - $from) / double([llength $names])}]
@@ -61,35 +60,33 @@ set carriers [concat ifft_car_valid [ports_of $block ifft_car_chan*] [ports_of $
                      [ports_of $block ifft_car_ready*]]
 set samples  [concat ifft_smp_valid ifft_smp_first ifft_smp_p1 [ports_of $block ifft_smp_chan*] \
                      [ports_of $block ifft_smp_data*] [ports_of $block ifft_smp_ready*]]
-place_edge_pins $carriers north   80.64 1491.89
-place_edge_pins $samples  north 1911.84 2328.48
+place_edge_pins $carriers north {*}$pins_north_carriers
+place_edge_pins $samples  north {*}$pins_north_samples
 
 # -----------------------------------------------------------------------------
 # East: samples to the upconverter, channel 0 lowest
 # -----------------------------------------------------------------------------
 
-# from the core's bottom to 40 um below the lower macro row
-place_edge_pins [concat up_valid [ports_of $block up_data*]] east 30.24 825.62
+place_edge_pins [concat up_valid [ports_of $block up_data*]] east {*}$pins_east
 
 # -----------------------------------------------------------------------------
 # West: cells from the frame builder, beside the mapper logic
 # -----------------------------------------------------------------------------
 
-# the same span as the east pins
 set cells [concat cell_valid cell_first [ports_of $block cell_type*] [ports_of $block cell_chan*] \
                   [ports_of $block cell_data*] [ports_of $block cell_ready*]]
-place_edge_pins $cells west 30.24 825.62
+place_edge_pins $cells west {*}$pins_west
 
 # -----------------------------------------------------------------------------
 # South: clocks and resets at the west corner, APB in the centre, scan by chain
 # -----------------------------------------------------------------------------
 
 set corner_pins {clk_samp clk_cell tclk pclk rst_samp_n rst_cell_n presetn test_mode scan_en}
-place_edge_pins $corner_pins south 40.32 131.04
+place_edge_pins $corner_pins south {*}$pins_south_corner
 
 set apb [concat apb_psel apb_penable apb_pwrite [ports_of $block apb_paddr*] [ports_of $block apb_pwdata*] \
                 [ports_of $block apb_prdata*] apb_pready apb_pslverr sfn_strobe]
-place_edge_pins $apb south 997.92 1411.20
+place_edge_pins $apb south {*}$pins_south_apb
 
 # Each chain's input and output sit together, the chains spread over the
 # rest of the south edge, half on each side of the APB.
@@ -104,8 +101,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         lappend east_chains {*}$pair
     }
 }
-place_edge_pins $west_chains south  151.04  977.92
-place_edge_pins $east_chains south 1431.20 2368.80
+place_edge_pins $west_chains south {*}$pins_south_scan_west
+place_edge_pins $east_chains south {*}$pins_south_scan_east
 
 # -----------------------------------------------------------------------------
 # Every port placed

@@ -7,7 +7,7 @@ RECORD_OUT      := $(BUILD)/signoff-record
 DECK_OUT        := $(BUILD)/signoff-deck
 RELEASE_SUMMARY := $(BUILD)/release_summary.txt
 RELEASE_CASES   := $(BUILD)/release_cases
-SIGNOFF_CONFIG  := signoff/fmux.toml
+SIGNOFF_CONFIG  := signoff/$(LEVEL).toml
 PATH_SESSIONS   := func:slow capture:slow shift:slow func:fast shift:fast capture:fast
 POWER_MODES     := shift capture
 
@@ -200,8 +200,8 @@ release-summary:
 	    $(SUMMARY_RECORD)/report.json >/dev/null || fail "the record run failed"; \
 	jq -e '.checks.drc.status == "pass" and ($(EXTRA_LEFT_OUT) | not) and ([$(DRC_RULES)] | length == 1)' \
 	    $(SUMMARY_DECK)/report.json >/dev/null || fail "the whole DRC deck did not pass or gave no rule count"; \
-	[ "$$(jq -r '.inputs["build/fmux/6_final.gds"]' $(SUMMARY_RELEASE)/report.json)" = \
-	  "$$(jq -r '.inputs["build/fmux/6_final.gds"]' $(SUMMARY_DECK)/report.json)" ] || \
+	[ "$$(jq -r '.inputs["build/$(LEVEL)/6_final.gds"]' $(SUMMARY_RELEASE)/report.json)" = \
+	  "$$(jq -r '.inputs["build/$(LEVEL)/6_final.gds"]' $(SUMMARY_DECK)/report.json)" ] || \
 	    fail "the release run and the whole deck judged different layouts"; \
 	for figure in $(SUMMARY_FIGURES); do \
 	    jq -e --arg f $$figure '.figures[$$f] != null' $(SUMMARY_RELEASE)/report.json >/dev/null || \

@@ -13,11 +13,10 @@ set dbu   [$block getDbUnitsPerMicron]
 # Chain plan
 # -----------------------------------------------------------------------------
 
-# Chains by domain, numbered in the order of their pins along the south edge
-# from the west: the capture enables beside the controllers at the southwest
-# corner, then clk_cell (west logic), pclk (APB, south centre) and clk_samp
-# (centre and east).
-set chain_plan       {tclk 1 clk_cell 11 pclk 5 clk_samp 11}
+# Chains by domain (the level's chain_plan), numbered in the order of their
+# pins along the south edge from the west: the capture enables beside the
+# controllers at the southwest corner, then clk_cell (west logic), pclk (APB,
+# south centre) and clk_samp (centre and east).
 set max_chain_length 300
 set scan_buffer      sg13g2_buf_4
 set scan_tie         sg13g2_tielo

@@ -27,41 +27,23 @@ set fast_libs [list \
 
 set target_utilization 0.52
 
-# Release 1.0's outline (run r12), kept as fixed numbers so that the chip's
-# plan and the views hold while the logic changes. Die and core are both 4:3,
-# with margins of 40.32 um east and west and 30.24 um north and south on the
-# cells' grid (0.48 um across, 0.42 um up).
-set die_area           {0 0 2409.12 1806.84}
-set core_area          {40.32 30.24 2368.80 1776.60}
 set aspect             0.75
 set site               CoreSite
 
 # Two macro rows along the north edge, with 80 um of rows for the north port
 # registers between the top row's halo and the core edge. Each row holds
 # symbol buffers from the west and P1 buffers from the east, in channel
-# order, and all macro pins lie on the bottom edge. Release 1.0's places:
-# lower left corner in um, on the cells' grid, and orientation.
+# order, and all macro pins lie on the bottom edge.
 set north_channel      80.0
 set macro_halo         40.0
 set row_min_width      100.32
-set macro_places {
-    g_channel[0].u_sym_buf.u_sram.u_macro                    80.64  1270.92  MX
-    g_channel[1].u_sym_buf.u_sram.u_macro                   806.40  1270.92  MX
-    u_samp_path.channel[0].u_p1_build.u_buffer.u_macro     1911.84  1320.06  MX
-    g_channel[2].u_sym_buf.u_sram.u_macro                    80.64   865.62  R0
-    u_samp_path.channel[1].u_p1_build.u_buffer.u_macro     1454.88   865.62  R0
-    u_samp_path.channel[2].u_p1_build.u_buffer.u_macro     1911.84   865.62  R0
-}
 
 # -----------------------------------------------------------------------------
 # Spare cells
 # -----------------------------------------------------------------------------
 
-# Groups on a grid of 11 columns, in 4 rows over the logic below the macros
-# and one row in the north channel. Every input is tied low, 6 loads to a tie
-# cell at most.
-set spare_columns      11
-set spare_rows         4
+# Groups on a grid over the logic below the macros and one row in the north
+# channel. Every input is tied low, 6 loads to a tie cell at most.
 set spare_cells        {sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nand2_2 sg13g2_nor2_2
                         sg13g2_mux2_1 sg13g2_dfrbpq_1 sg13g2_dfrbpq_1}
 set spare_tie          sg13g2_tielo
@@ -90,3 +72,18 @@ set layer_adjust    {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.
 # -----------------------------------------------------------------------------
 
 set place_density   0.60
+
+# -----------------------------------------------------------------------------
+# Level
+# -----------------------------------------------------------------------------
+
+# Outline, macro places, pin spans, spare grid and chain plan of the level
+# being built (fmux or fmux4)
+set level fmux
+if {[info exists ::env(FMUX_LEVEL)]} {
+    set level $::env(FMUX_LEVEL)
+}
+if {![file exists flow/levels/$level.tcl]} {
+    error "no level $level (flow/levels/$level.tcl)"
+}
+source flow/levels/$level.tcl
