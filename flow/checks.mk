@@ -12,7 +12,20 @@ LVS_REPORT   ?= $(BUILD)/signoff-release/report.json
 LVS_GDS      ?= $(BUILD)/6_final.gds
 LVS_CASES    := $(BUILD)/lvs_via_merge_cases
 
-.PHONY: scan-sim tm2-spacing test-tm2-spacing idle-check test-idle-check lvs-via-merge test-lvs-via-merge
+.PHONY: abc-buffers test-abc-buffers scan-sim test-scan-sim tm2-spacing test-tm2-spacing idle-check test-idle-check lvs-via-merge test-lvs-via-merge
+
+# -----------------------------------------------------------------------------
+# Buffers that ABC writes into the synthesized netlist
+# -----------------------------------------------------------------------------
+
+abc-buffers: $(BUILD)/1_synth.odb
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/abc_buffers.py $(BUILD)/1_synth.v 2>&1 | tee $(BUILD)/reports/abc_buffers.txt
+
+# a netlist without cells must fail
+test-abc-buffers:
+	! python3 scripts/abc_buffers.py tests/synth/no_cells.v
+	! python3 scripts/abc_buffers.py tests/synth/missing.v
 
 # -----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -22,8 +35,12 @@ LVS_CASES    := $(BUILD)/lvs_via_merge_cases
 # $(BUILD)/6_final.odb at sign-off.
 scan-sim:
 	@mkdir -p $(BUILD)/reports
-	BUILD_DIR=$(BUILD)/scan_sim SCAN_ODB=$(SCAN_ODB) SCAN_CHAINS=$(SCAN_CHAINS) SCAN_THREADS=$(SCAN_THREADS) \
+	FMUX_LEVEL=$(LEVEL) BUILD_DIR=$(BUILD)/scan_sim SCAN_ODB=$(SCAN_ODB) SCAN_CHAINS=$(SCAN_CHAINS) SCAN_THREADS=$(SCAN_THREADS) \
 	    scripts/scan_shift_sim 2>&1 | tee $(BUILD)/reports/scan_sim_$(basename $(notdir $(SCAN_ODB))).txt
+
+# bad chain reports and another level's database, each of which must fail
+test-scan-sim:
+	FMUX_LEVEL=$(LEVEL) SCAN_THREADS=$(SCAN_THREADS) tests/scan/bad_inputs.sh $(SCAN_ODB) $(SCAN_CHAINS) $(BUILD)/scan_cases
 
 # -----------------------------------------------------------------------------
 # TopMetal2 spacing (TM2.bR)
@@ -31,7 +48,7 @@ scan-sim:
 
 tm2-spacing:
 	@mkdir -p $(BUILD)/reports
-	$(PYTHON_EXE) scripts/tm2_spacing.py $(TM2_GDS) 2>&1 | tee $(BUILD)/reports/tm2_spacing.txt
+	$(PYTHON_EXE) scripts/tm2_spacing.py --top $(LEVEL) $(TM2_GDS) 2>&1 | tee $(BUILD)/reports/tm2_spacing.txt
 
 # The check must pass the legal case and fail the others.
 test-tm2-spacing:
@@ -48,7 +65,7 @@ test-tm2-spacing:
 
 idle-check:
 	@mkdir -p $(BUILD)/reports
-	BUILD_DIR=$(BUILD)/idle_check IDLE_THREADS=$(IDLE_THREADS) tests/idle/run.sh 2>&1 | tee $(BUILD)/reports/idle_check.txt
+	FMUX_LEVEL=$(LEVEL) BUILD_DIR=$(BUILD)/idle_check IDLE_THREADS=$(IDLE_THREADS) tests/idle/run.sh 2>&1 | tee $(BUILD)/reports/idle_check.txt
 
 # Each patch in tests/mutants/ is applied to its own copy of rtl/, and the
 # check must fail with the message on the patch's "idle check:" line.
@@ -59,8 +76,14 @@ test-idle-check:
 	    copy=$(IDLE_CASES)/$$(basename $$patch .patch); \
 	    expected=$$(sed -n 's/^idle check: //p' $$patch); \
 	    [ -n "$$expected" ] || { echo "$$patch has no idle check line"; exit 1; }; \
-	    mkdir -p $$copy && cp -r rtl $$copy/ && patch -s -p1 -F0 -d $$copy < $$patch || exit 1; \
-	    BUILD_DIR=$$copy/build IDLE_THREADS=$(IDLE_THREADS) DUT_FILES="$$(ls $$copy/rtl/*.v)" \
+	    mkdir -p $$copy && cp -r rtl scripts $$copy/ && patch -s -p1 -F0 -d $$copy < $$patch || exit 1; \
+	    if [ "$(LEVEL)" = fmux ]; then \
+	        files="$$(ls $$copy/rtl/*.v)"; \
+	    else \
+	        (cd $$copy && scripts/make_level_top $(LEVEL) >/dev/null) || exit 1; \
+	        files="$$copy/rtl/levels/$(LEVEL).v $$(ls $$copy/rtl/fmux_*.v)"; \
+	    fi; \
+	    FMUX_LEVEL=$(LEVEL) BUILD_DIR=$$copy/build IDLE_THREADS=$(IDLE_THREADS) DUT_FILES="$$files" \
 	        tests/idle/run.sh > $$copy.txt; \
 	    status=$$?; \
 	    cat $$copy.txt; \

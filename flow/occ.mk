@@ -6,7 +6,7 @@ OCC_NETLIST   ?= $(BUILD)/6_final.v
 OCC_CHAINS    ?= $(dir $(OCC_NETLIST))reports/scan_chains.txt
 OCC_THREADS   ?= 2
 OCC_SIMULATOR ?= verilator
-OCC_RUN       := OCC_THREADS=$(OCC_THREADS) OCC_SIMULATOR=$(OCC_SIMULATOR) tests/occ_netlist/run.sh
+OCC_RUN       := FMUX_LEVEL=$(LEVEL) OCC_THREADS=$(OCC_THREADS) OCC_SIMULATOR=$(OCC_SIMULATOR) tests/occ_netlist/run.sh
 OCC_CASES     := $(BUILD)/occ_netlist_cases
 
 .PHONY: occ-sim-final test-occ-sim-final

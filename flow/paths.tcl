@@ -39,6 +39,9 @@ foreach lib [set ${corner}_libs] {
     read_liberty $lib
 }
 read_db $design
+if {[[ord::get_db_block] getName] ne $level} {
+    fail "the database's top module is [[ord::get_db_block] getName], not the level's $level"
+}
 
 # parasitics ahead of the SDC, whose port budgets read the clock arrivals,
 # and again after it for the output load

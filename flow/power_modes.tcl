@@ -38,6 +38,9 @@ foreach sram [list $symbol_sram $p1_sram] {
     read_liberty $sram_dir/lib/${sram}_typ_1p20V_25C.lib
 }
 read_db $design
+if {[[ord::get_db_block] getName] ne $level} {
+    fail "the database's top module is [[ord::get_db_block] getName], not the level's $level"
+}
 
 read_spef $spef
 set ::SIGNOFF_MODE     $mode

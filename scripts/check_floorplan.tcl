@@ -2,6 +2,44 @@
 # check_floorplan.tcl     Placed design against the floorplan and scan targets
 # -----------------------------------------------------------------------------
 
+# -----------------------------------------------------------------------------
+# Stated figures
+# -----------------------------------------------------------------------------
+
+# Each level's outline, macros and chains as the FMUX specification states
+# them (sections 9.6, 11.4 and 14). They are typed here, so that the
+# flow's own settings are held to them and never taken as the target.
+set level [expr {[info exists ::env(FMUX_LEVEL)] ? $::env(FMUX_LEVEL) : "fmux"}]
+set stated {
+    fmux {
+        die    {0 0 2409.12 1806.84}
+        core   {40.32 30.24 2368.80 1776.60}
+        macros 6
+        chains {tclk 1 clk_cell 11 pclk 5 clk_samp 11}
+    }
+    fmux4 {
+        die    {0 0 2752.80 2063.88}
+        core   {40.32 30.24 2712.48 2033.64}
+        macros 8
+        chains {tclk 1 clk_cell 15 pclk 7 clk_samp 14}
+    }
+}
+if {![dict exists $stated $level]} {
+    puts "FAIL no stated figures for level $level (levels [dict keys $stated])"
+    puts "check_floorplan: 1 failures"
+    exit 1
+}
+set stated_die       [dict get $stated $level die]
+set stated_core      [dict get $stated $level core]
+set stated_macros    [dict get $stated $level macros]
+set stated_chains    [dict get $stated $level chains]
+set stated_aspect    0.75
+set stated_halo      40.0
+set north_rows       80.0
+set utilization_goal 52.0
+set utilization_band 2.0
+set max_chain_length 300
+
 source flow/settings.tcl
 set build  $::env(FMUX_BUILD)
 set design [expr {[info exists ::env(FMUX_ODB)] ? $::env(FMUX_ODB) : "$build/3_place.odb"}]
@@ -22,19 +60,29 @@ proc um {value} {
     return [expr {$value / double($dbu)}]
 }
 
+if {[$block getName] ne $level} {
+    lappend failures "the database's top module is [$block getName], not the level's $level"
+}
+
 # -----------------------------------------------------------------------------
 # Outline and utilization
 # -----------------------------------------------------------------------------
 
-foreach {label box numbers} [list die $die $die_area core $core $core_area] {
+foreach {label box numbers setting} [list die $die $stated_die $die_area core $core $stated_core $core_area] {
     set ratio [expr {double([$box dy]) / [$box dx]}]
-    if {abs($ratio - $aspect) > 0.001} {
+    if {abs($ratio - $stated_aspect) > 0.001} {
         lappend failures [format "%s is %.1f x %.1f um, aspect %.4f, not 4:3" $label [um [$box dx]] [um [$box dy]] $ratio]
     }
     foreach edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] number $numbers {
         if {$edge != round($number * $dbu)} {
-            lappend failures [format "%s is %.2f %.2f %.2f %.2f um, not the settings' %s" $label \
-                [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] $numbers]
+            lappend failures [format "%s is %.2f %.2f %.2f %.2f um, not the stated %s of %s" $label \
+                [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] $numbers $level]
+            break
+        }
+    }
+    foreach number $numbers value $setting {
+        if {round($number * $dbu) != round($value * $dbu)} {
+            lappend failures "the settings' ${label}_area {$setting} is not the stated {$numbers} of $level"
             break
         }
     }
@@ -53,15 +101,15 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ([$core dx] * double([$core dy]))}]
 puts [format "utilization %.2f %%" $utilization]
-if {abs($utilization - 100 * $target_utilization) > 2.0} {
-    lappend failures [format "utilization %.2f %%, target %.0f +- 2 %%" $utilization [expr {100 * $target_utilization}]]
+if {abs($utilization - $utilization_goal) > $utilization_band} {
+    lappend failures [format "utilization %.2f %%, target %.0f +- %.0f %%" $utilization $utilization_goal $utilization_band]
 }
 
 # -----------------------------------------------------------------------------
 # Macros: orientation, halos, keep-outs
 # -----------------------------------------------------------------------------
 
-set halo   [expr {round($macro_halo * $dbu)}]
+set halo   [expr {round($stated_halo * $dbu)}]
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -71,6 +119,9 @@ foreach inst [$block getInsts] {
 set symbols [llength [lsearch -all [lmap inst $macros {[$inst getMaster] getName}] $symbol_sram]]
 if {$symbols == 0 || 2 * $symbols != [llength $macros]} {
     lappend failures "expected one symbol and one P1 buffer per channel, found [llength $macros] macros"
+}
+if {[llength $macros] != $stated_macros} {
+    lappend failures "[llength $macros] macros, $level has $stated_macros"
 }
 
 # The top row (MX) faces the north channel, the second row (R0) the logic.
@@ -88,10 +139,10 @@ foreach inst $macros {
         lappend failures "macro $name has no halo"
     } elseif {[$inst_halo xMin] < $halo || [$inst_halo yMin] < $halo ||
               [$inst_halo xMax] < $halo || [$inst_halo yMax] < $halo} {
-        lappend failures "macro $name has a halo under $macro_halo um"
+        lappend failures "macro $name has a halo under $stated_halo um"
     }
     if {[$box xMin] - $halo < [$core xMin] || [$box xMax] + $halo > [$core xMax] ||
-        [$box yMax] + $halo + $north_channel * $dbu > [$core yMax] + 1} {
+        [$box yMax] + $halo + $north_rows * $dbu > [$core yMax] + 1} {
         lappend failures "macro $name leaves its halo or the north channel outside the core"
     }
 }
@@ -243,8 +294,8 @@ set tech [[ord::get_db] getTech]
 foreach {label bottom top} [list signal [$block getMinRoutingLayer] [$block getMaxRoutingLayer] \
                                  clock  [$block getMinLayerForClock] [$block getMaxLayerForClock]] {
     set names {}
-    foreach level [list $bottom $top] {
-        set layer [$tech findRoutingLayer $level]
+    foreach number [list $bottom $top] {
+        set layer [$tech findRoutingLayer $number]
         lappend names [expr {$layer eq "NULL" ? "none" : [$layer getName]}]
     }
     if {[lindex $names 0] ni $allowed || [lindex $names 1] ne "TopMetal1"} {
@@ -311,8 +362,10 @@ if {[llength $plain]} {
 # to scan_out, and held to the specification's targets and to the chain
 # report that the stitch wrote. A flop's domain is the clock at its clock
 # pin, from the timer.
-set chains_wanted    28
-set max_chain_length 300
+set chains_wanted [tcl::mathop::+ {*}[dict values $stated_chains]]
+if {$chain_plan ne $stated_chains} {
+    lappend failures "the settings' chain_plan {$chain_plan} is not the stated {$stated_chains} of $level"
+}
 
 define_corners {*}$corners
 foreach lib $slow_libs {
@@ -451,7 +504,22 @@ foreach bterm [$block getBTerms] {
     dict set traced $chain [list [join $domains ,] [llength $flops] $first $last]
 }
 if {$chain_count != $chains_wanted} {
-    lappend failures "$chain_count scan chains, the specification's number is $chains_wanted"
+    lappend failures "$chain_count scan chains, the specification's number for $level is $chains_wanted"
+}
+set by_domain {}
+dict for {chain entry} $traced {
+    dict incr by_domain [lindex $entry 0]
+}
+dict for {domain count} $stated_chains {
+    set found [expr {[dict exists $by_domain $domain] ? [dict get $by_domain $domain] : 0}]
+    if {$found != $count} {
+        lappend failures "$found chains in $domain, the specification's number for $level is $count"
+    }
+}
+dict for {domain count} $by_domain {
+    if {![dict exists $stated_chains $domain]} {
+        lappend failures "$count chains in $domain, which has none in the specification"
+    }
 }
 
 # Every scan flop outside the clock controllers is chained, and the

@@ -2,6 +2,62 @@
 # check_layout.tcl        Outline, utilization and macros of the layout
 # -----------------------------------------------------------------------------
 
+# -----------------------------------------------------------------------------
+# Stated figures
+# -----------------------------------------------------------------------------
+
+# The outline that the chip is planned with (FMUX integration notes, section
+# 1), the macro places (FMUX specification, sections 11.4 and 14) and the
+# spare-cell grid (FMUX integration notes, section 12) of each level. The
+# flow's die, core, macros and spares are fixed numbers and must give
+# exactly these. Places are the lower left corner in um and orientation.
+set level [expr {[info exists ::env(FMUX_LEVEL)] ? $::env(FMUX_LEVEL) : "fmux"}]
+set stated {
+    fmux {
+        die    {0 0 2409.12 1806.84}
+        core   {40.32 30.24 2368.80 1776.60}
+        spares {columns 11 rows 4}
+        macros {
+            g_channel[0].u_sym_buf.u_sram.u_macro                    80.64  1270.92  MX
+            g_channel[1].u_sym_buf.u_sram.u_macro                   806.40  1270.92  MX
+            u_samp_path.channel[0].u_p1_build.u_buffer.u_macro     1911.84  1320.06  MX
+            g_channel[2].u_sym_buf.u_sram.u_macro                    80.64   865.62  R0
+            u_samp_path.channel[1].u_p1_build.u_buffer.u_macro     1454.88   865.62  R0
+            u_samp_path.channel[2].u_p1_build.u_buffer.u_macro     1911.84   865.62  R0
+        }
+    }
+    fmux4 {
+        die    {0 0 2752.80 2063.88}
+        core   {40.32 30.24 2712.48 2033.64}
+        spares {columns 14 rows 4}
+        macros {
+            g_channel[0].u_sym_buf.u_sram.u_macro                    80.64  1527.96  MX
+            g_channel[1].u_sym_buf.u_sram.u_macro                   846.24  1527.96  MX
+            u_samp_path.channel[0].u_p1_build.u_buffer.u_macro     1758.72  1577.10  MX
+            u_samp_path.channel[1].u_p1_build.u_buffer.u_macro     2255.52  1577.10  MX
+            g_channel[2].u_sym_buf.u_sram.u_macro                    80.64  1122.66  R0
+            g_channel[3].u_sym_buf.u_sram.u_macro                   846.24  1122.66  R0
+            u_samp_path.channel[2].u_p1_build.u_buffer.u_macro     1758.72  1122.66  R0
+            u_samp_path.channel[3].u_p1_build.u_buffer.u_macro     2255.52  1122.66  R0
+        }
+    }
+}
+if {![dict exists $stated $level]} {
+    puts "FAIL no stated figures for level $level (levels [dict keys $stated])"
+    puts "check_layout: 1 failures"
+    exit 1
+}
+set stated_die       [dict get $stated $level die]
+set stated_core      [dict get $stated $level core]
+set stated_places    [dict get $stated $level macros]
+set stated_columns   [dict get $stated $level spares columns]
+set stated_rows      [dict get $stated $level spares rows]
+set group_size       8
+set stated_aspect    0.75
+set stated_halo      40.0
+set utilization_goal 52.0
+set utilization_band 2.0
+
 source flow/settings.tcl
 set design [expr {[info exists ::env(FMUX_ODB)] ? $::env(FMUX_ODB) : "$::env(FMUX_BUILD)/6_final.odb"}]
 if {![file exists $design]} {
@@ -41,15 +97,16 @@ proc figure {name value target pass} {
     }
 }
 
+if {[$block getName] ne $level} {
+    lappend failures "the database's top module is [$block getName], not the level's $level"
+}
+
 # -----------------------------------------------------------------------------
 # Outline
 # -----------------------------------------------------------------------------
 
-# The outline stated in the FMUX integration notes, section 1, which the
-# chip is planned with. The flow's die and core are fixed numbers and must
-# give exactly that.
-set stated_width  2409.12
-set stated_height 1806.84
+set stated_width  [expr {[lindex $stated_die 2] - [lindex $stated_die 0]}]
+set stated_height [expr {[lindex $stated_die 3] - [lindex $stated_die 1]}]
 
 proc box_um {box} {
     return [format "%.2f %.2f %.2f %.2f" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
@@ -68,13 +125,14 @@ proc same_box {box numbers} {
 figure "die (um)" [format "%.2f x %.2f" [um [$die dx]] [um [$die dy]]] \
     [format "%.2f x %.2f" $stated_width $stated_height] \
     [expr {abs([um [$die dx]] - $stated_width) < 0.0005 && abs([um [$die dy]] - $stated_height) < 0.0005}]
-figure "die box (um)" [box_um $die] [format "%.2f %.2f %.2f %.2f" {*}$die_area] [same_box $die $die_area]
-figure "core box (um)" [box_um $core] [format "%.2f %.2f %.2f %.2f" {*}$core_area] [same_box $core $core_area]
+figure "die box (um)" [box_um $die] [format "%.2f %.2f %.2f %.2f" {*}$stated_die] [same_box $die $stated_die]
+figure "core box (um)" [box_um $core] [format "%.2f %.2f %.2f %.2f" {*}$stated_core] [same_box $core $stated_core]
 
 # aspect as in the floorplan check
 foreach {label box} [list die $die core $core] {
     set ratio [expr {[$box dx] > 0 ? double([$box dy]) / [$box dx] : 0}]
-    figure "$label aspect" [format "%.4f" $ratio] [format "%.4f +- 0.001" $aspect] [expr {abs($ratio - $aspect) <= 0.001}]
+    figure "$label aspect" [format "%.4f" $ratio] [format "%.4f +- 0.001" $stated_aspect] \
+        [expr {abs($ratio - $stated_aspect) <= 0.001}]
 }
 
 # -----------------------------------------------------------------------------
@@ -83,19 +141,19 @@ foreach {label box} [list die $die core $core] {
 
 # Two macros per channel (the FMUX specification, section 1), each placed
 # with its halo inside the core and clear of the others.
-set channels 3
-set macros   {}
+set wanted [expr {[llength $stated_places] / 4}]
+set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         lappend macros $inst
     }
 }
-figure "macros" [llength $macros] [expr {2 * $channels}] [expr {[llength $macros] == 2 * $channels}]
+figure "macros" [llength $macros] $wanted [expr {[llength $macros] == $wanted}]
 
 # Each macro at its fixed place and orientation. The database escapes the
 # brackets of flattened names.
 set moved 0
-foreach {name x y orient} $macro_places {
+foreach {name x y orient} $stated_places {
     set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
     if {$inst eq "NULL" || ![$inst isPlaced] || [$inst getOrient] ne $orient ||
         [lindex [$inst getLocation] 0] != round($x * $dbu) || [lindex [$inst getLocation] 1] != round($y * $dbu)} {
@@ -104,7 +162,7 @@ foreach {name x y orient} $macro_places {
 }
 figure "macros away from their places" $moved 0 [expr {$moved == 0}]
 
-set halo      [expr {round($macro_halo * $dbu)}]
+set halo      [expr {round($stated_halo * $dbu)}]
 set clearance ""
 set unplaced  0
 set overlaps  0
@@ -133,9 +191,9 @@ foreach inst $macros {
 figure "macros unplaced" $unplaced 0 [expr {$unplaced == 0}]
 figure "macro overlaps" [expr {$overlaps / 2}] 0 [expr {$overlaps == 0}]
 if {$clearance eq ""} {
-    figure "macro to core edge (um)" none [format ">= %.2f" $macro_halo] 0
+    figure "macro to core edge (um)" none [format ">= %.2f" $stated_halo] 0
 } else {
-    figure "macro to core edge (um)" [format "%.2f" [um $clearance]] [format ">= %.2f" $macro_halo] \
+    figure "macro to core edge (um)" [format "%.2f" [um $clearance]] [format ">= %.2f" $stated_halo] \
         [expr {$clearance >= $halo}]
 }
 
@@ -192,13 +250,13 @@ if {$cell_area <= 0 || $free_area <= 0 || ![llength $macros]} {
 }
 if {$cell_area <= 0 || $core_size <= 0} {
     figure "cell area over the whole core (%)" none "measured" 0
-    figure "cells and macros over the core (%)" none [format "%.0f +- 2" [expr {100 * $target_utilization}]] 0
+    figure "cells and macros over the core (%)" none [format "%.0f +- %.0f" $utilization_goal $utilization_band] 0
 } else {
     figure "cell area over the whole core (%)" [format "%.2f" [expr {100 * $cell_area / $core_size}]] "none stated" ""
     set utilization [expr {100 * ($cell_area + $macro_area) / $core_size}]
     figure "cells and macros over the core (%)" [format "%.2f" $utilization] \
-        [format "%.0f +- 2" [expr {100 * $target_utilization}]] \
-        [expr {abs($utilization - 100 * $target_utilization) <= 2.0}]
+        [format "%.0f +- %.0f" $utilization_goal $utilization_band] \
+        [expr {abs($utilization - $utilization_goal) <= $utilization_band}]
 }
 
 # -----------------------------------------------------------------------------
@@ -213,12 +271,12 @@ if {$cell_area <= 0 || $core_size <= 0} {
 set db          [ord::get_db]
 set tie_master  [$db findMaster $spare_tie]
 set row_names   {}
-for {set row 0} {$row < $spare_rows} {incr row} {
+for {set row 0} {$row < $stated_rows} {incr row} {
     lappend row_names $row
 }
 lappend row_names north
-set groups_wanted [expr {[llength $row_names] * $spare_columns}]
-set pitch_x       [expr {[$core dx] / double($spare_columns)}]
+set groups_wanted [expr {[llength $row_names] * $stated_columns}]
+set pitch_x       [expr {[$core dx] / double($stated_columns)}]
 
 # Rows of the grid: bands over the logic below the lower macro row's halo,
 # and the north channel above the top row's halo.
@@ -228,9 +286,9 @@ foreach inst $macros {
     set macro_bottom [expr {min($macro_bottom, [[$inst getBBox] yMin])}]
     set macro_top    [expr {max($macro_top, [[$inst getBBox] yMax])}]
 }
-set pitch_y [expr {($macro_bottom - $halo - [$core yMin]) / double($spare_rows)}]
+set pitch_y [expr {($macro_bottom - $halo - [$core yMin]) / double($stated_rows)}]
 set bands   {}
-for {set row 0} {$row < $spare_rows} {incr row} {
+for {set row 0} {$row < $stated_rows} {incr row} {
     lappend bands [list [expr {[$core yMin] + $row * $pitch_y}] [expr {[$core yMin] + ($row + 1) * $pitch_y}]]
 }
 lappend bands [list [expr {$macro_top + $halo}] [$core yMax]]
@@ -247,7 +305,7 @@ set spare_cells_found 0
 set faults {}
 foreach row_name $row_names band $bands {
     lassign $band band_bottom band_top
-    for {set column 0} {$column < $spare_columns} {incr column} {
+    for {set column 0} {$column < $stated_columns} {incr column} {
         set name   [format "spare_%s_%02d" $row_name $column]
         set insts  {}
         set fault  ""
@@ -299,8 +357,8 @@ foreach row_name $row_names band $bands {
     }
 }
 figure "spare groups, complete and tied" $complete $groups_wanted [expr {$complete == $groups_wanted}]
-figure "spare cells in complete groups" $spare_cells_found [expr {$groups_wanted * [llength $spare_cells]}] \
-    [expr {$spare_cells_found == $groups_wanted * [llength $spare_cells]}]
+figure "spare cells in complete groups" $spare_cells_found [expr {$groups_wanted * $group_size}] \
+    [expr {$spare_cells_found == $groups_wanted * $group_size}]
 figure "spare cells, ties aside" $spares "none stated" ""
 foreach fault [lrange $faults 0 4] {
     lappend failures "spare group $fault"

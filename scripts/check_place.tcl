@@ -2,6 +2,15 @@
 # check_place.tcl         CI checks of constraints, macros and supplies
 # -----------------------------------------------------------------------------
 
+# two macros a channel (FMUX specification, sections 1 and 14)
+set level [expr {[info exists ::env(FMUX_LEVEL)] ? $::env(FMUX_LEVEL) : "fmux"}]
+set stated_macros {fmux 6 fmux4 8}
+if {![dict exists $stated_macros $level]} {
+    puts "FAIL no stated figures for level $level (levels [dict keys $stated_macros])"
+    puts "check_place: 1 failures"
+    exit 1
+}
+
 source flow/settings.tcl
 set build   $::env(FMUX_BUILD)
 set mode    $::env(SIGNOFF_MODE)
@@ -100,6 +109,12 @@ foreach inst [$block getInsts] {
 }
 if {[llength $macros] == 0 || [llength $macros] % 2} {
     lappend failures "expected one symbol and one P1 buffer per channel, found [llength $macros] macros"
+}
+if {[llength $macros] != [dict get $stated_macros $level]} {
+    lappend failures "[llength $macros] macros, $level has [dict get $stated_macros $level]"
+}
+if {[$block getName] ne $level} {
+    lappend failures "the database's top module is [$block getName], not the level's $level"
 }
 foreach inst $macros {
     set name [$inst getName]

@@ -22,11 +22,22 @@ set corner_views {
     fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
 }
 
-# Ports whose timing is compared, a few of each interface
-set named_inputs  {cell_valid cell_data[27] ifft_car_ready[2] ifft_smp_valid ifft_smp_data[0]
-                   apb_psel apb_paddr[11] scan_en scan_in[0] sfn_strobe rst_samp_n}
-set named_outputs {cell_ready[0] ifft_car_valid ifft_car_data[31] ifft_smp_ready[1] up_valid up_data[0]
-                   up_data[95] apb_prdata[0] apb_pready scan_out[27]}
+# Ports whose timing is compared, a few of each interface, with the last
+# channel's and the last chain's bits
+set named_ports {
+    fmux {
+        inputs  {cell_valid cell_data[27] ifft_car_ready[2] ifft_smp_valid ifft_smp_data[0]
+                 apb_psel apb_paddr[11] scan_en scan_in[0] sfn_strobe rst_samp_n}
+        outputs {cell_ready[0] ifft_car_valid ifft_car_data[31] ifft_smp_ready[1] up_valid up_data[0]
+                 up_data[95] apb_prdata[0] apb_pready scan_out[27]}
+    }
+    fmux4 {
+        inputs  {cell_valid cell_data[27] ifft_car_ready[3] ifft_smp_valid ifft_smp_data[0]
+                 apb_psel apb_paddr[11] scan_en scan_in[0] sfn_strobe rst_samp_n}
+        outputs {cell_ready[0] ifft_car_valid ifft_car_data[31] ifft_smp_ready[1] up_valid up_data[0]
+                 up_data[127] apb_prdata[0] apb_pready scan_out[36]}
+    }
+}
 
 # A check that cannot run stops at once.
 proc fail {message} {
@@ -68,6 +79,11 @@ proc first_line {path} {
 if {$check ni {constraints abstract model}} {
     fail "FMUX_VIEW_CHECK must be constraints, abstract or model"
 }
+if {![dict exists $named_ports $level]} {
+    fail "no named ports for level $level (levels [dict keys $named_ports])"
+}
+set named_inputs  [dict get $named_ports $level inputs]
+set named_outputs [dict get $named_ports $level outputs]
 if {$design eq "" || ![file exists $design]} {
     fail "no database '$design' (FMUX_ODB)"
 }
@@ -124,6 +140,9 @@ read_db $design
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
+if {[$block getName] ne $level} {
+    fail "the database's top module is [$block getName], not the level's $level"
+}
 
 proc um {value} {
     return [format %.3f [expr {$value / double($::dbu)}]]
@@ -283,12 +302,12 @@ if {$check eq "abstract"} {
             }
             set master NULL
             foreach lib [[ord::get_db] getLibs] {
-                if {[$lib findMaster fmux] ne "NULL"} {
-                    set master [$lib findMaster fmux]
+                if {[$lib findMaster $level] ne "NULL"} {
+                    set master [$lib findMaster $level]
                 }
             }
             if {$master eq "NULL"} {
-                failure "$label: no macro fmux"
+                failure "$label: no macro $level"
                 continue
             }
             if {[$master getWidth] != [$die dx] || [$master getHeight] != [$die dy]} {
@@ -443,7 +462,7 @@ if {$check eq "abstract"} {
         # Constraints of one mode
         # ---------------------------------------------------------------------
 
-        if {[regexp {^fmux_(func|shift|capture)\.sdc$} $label -> sdc_mode]} {
+        if {[regexp "^${level}_(func|shift|capture)\\.sdc\$" $label -> sdc_mode]} {
             check_header $file
 
             # Every exception stands in a group of lines that a comment opens.

@@ -11,6 +11,10 @@ set insertion_limit 3.5
 set skew_limit      0.6
 set worst_count     5
 
+# two macros a channel (FMUX specification, sections 1 and 14)
+set level [expr {[info exists ::env(FMUX_LEVEL)] ? $::env(FMUX_LEVEL) : "fmux"}]
+set stated_macros {fmux 6 fmux4 8}
+
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set srams        {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist}
@@ -36,6 +40,9 @@ if {![info exists ::env(SIGNOFF_MODE)] || $::env(SIGNOFF_MODE) ni {func shift ca
     fail "SIGNOFF_MODE must be func, shift or capture"
 }
 set mode $::env(SIGNOFF_MODE)
+if {![dict exists $stated_macros $level]} {
+    fail "no stated figures for level $level (levels [dict keys $stated_macros])"
+}
 
 define_corners slow typ fast
 foreach {corner cells sram_view} $views {
@@ -118,6 +125,14 @@ proc domain_of {iterm} {
 }
 
 set block [ord::get_db_block]
+if {[$block getName] ne $level} {
+    fail "the database's top module is [$block getName], not the level's $level"
+}
+set macro_count [llength [get_cells -filter "ref_name =~ RM_IHPSG13_*"]]
+if {$macro_count != [dict get $stated_macros $level]} {
+    fail "$macro_count macros, $level has [dict get $stated_macros $level]"
+}
+
 set sinks {}
 # The SRAMs' BIST clocks are tied off.
 foreach pin [get_pins -of_objects [all_registers] -filter "is_clock == 1"] {

@@ -39,7 +39,7 @@ switch $case {
     }
     macro_removed {
         odb::dbInst_destroy $last
-        set expect "FAIL macros is 5"
+        set expect "FAIL macros is [expr {[llength $macros] - 1}]"
     }
     cells_removed {
         # every third standard cell taken out

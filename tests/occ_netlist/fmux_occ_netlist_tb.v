@@ -4,6 +4,11 @@
 
 `timescale 1ns/1ps
 
+// top module of the level (fmux or fmux4)
+`ifndef FMUX_TOP
+`define FMUX_TOP fmux
+`endif
+
 module fmux_occ_netlist_tb;
 
     // capture-enable chain, positions counted from scan_in
@@ -78,7 +83,7 @@ module fmux_occ_netlist_tb;
     // Device under test
     // -------------------------------------------------------------------------
 
-    fmux dut (
+    `FMUX_TOP dut (
         .clk_samp       (clk_samp),
         .clk_cell       (clk_cell),
         .pclk           (pclk),

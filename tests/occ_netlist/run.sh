@@ -8,9 +8,10 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
+level=${FMUX_LEVEL:-fmux}
 build=${BUILD_DIR:-build/occ_netlist}
 simulator=${OCC_SIMULATOR:-verilator}
-netlist=${OCC_NETLIST:-build/fmux/6_final.v}
+netlist=${OCC_NETLIST:-build/$level/6_final.v}
 chains=${OCC_CHAINS:-$(dirname "$netlist")/reports/scan_chains.txt}
 time_limit=${OCC_TIMEOUT:-1800}
 threads=${OCC_THREADS:-2}
@@ -27,6 +28,11 @@ fail() {
     echo "OCC NETLIST SIM FAIL: $*"
     exit 1
 }
+
+case $level in
+    fmux | fmux4) ;;
+    *) fail "unknown level $level (fmux or fmux4)" ;;
+esac
 
 # tools and files
 case $simulator in
@@ -51,6 +57,7 @@ build=$(cd "$build" && pwd)
 
 # The bench reaches the gate cells by their instance names, which
 # write_verilog gives as escaped identifiers of the flat database.
+grep -q "^module $level (" "$netlist" || fail "$netlist has no module $level"
 for cell in "sg13g2_slgcp_1 \\u_occ_samp.u_gate.u_cell " \
             "sg13g2_slgcp_1 \\u_occ_cell.u_gate.u_cell " \
             "sg13g2_slgcp_1 \\u_pclk_gate.u_gate.u_cell " \
@@ -106,8 +113,8 @@ awk '
         }
         print line
     }
-' "$netlist" "$netlist" >"$build/fmux.v" || fail "cannot copy $netlist"
-echo "nets renamed: $(diff "$netlist" "$build/fmux.v" | grep -c '^> *wire ')"
+' "$netlist" "$netlist" >"$build/$level.v" || fail "cannot copy $netlist"
+echo "nets renamed: $(diff "$netlist" "$build/$level.v" | grep -c '^> *wire ')"
 
 ports=$(sed -n 's/^ *input *\[\([0-9]*\):0\] *scan_in *;.*/\1/p' "$netlist")
 [ -n "$ports" ] || fail "$netlist has no scan_in bus"
@@ -195,7 +202,8 @@ if [ "$simulator" = verilator ]; then
         --top-module fmux_occ_netlist_tb -Mdir "$build/obj" --timescale 1ns/1ps \
         -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
         -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT $(printf -- '-G%s ' $parameters) \
-        $bench $own_models "$build/cells.v" "$build/srams.v" "$build/fmux.v" >"$build/compile.log" 2>&1 ||
+        -DFMUX_TOP="$level" $bench $own_models "$build/cells.v" "$build/srams.v" "$build/$level.v" \
+        >"$build/compile.log" 2>&1 ||
         fail "compile failed or timed out (see $build/compile.log)"
     built=$(date +%s)
     timeout "$time_limit" "$build/obj/Vfmux_occ_netlist_tb" >"$log" 2>&1
@@ -203,8 +211,8 @@ if [ "$simulator" = verilator ]; then
 else
     # shellcheck disable=SC2046,SC2086
     timeout "$time_limit" iverilog -g2005-sv -s fmux_occ_netlist_tb -o "$build/fmux_occ_netlist_tb.vvp" \
-        $(printf -- '-Pfmux_occ_netlist_tb.%s ' $parameters) \
-        $bench "$build/srams.v" "$build/fmux.v" $kit_models >"$build/compile.log" 2>&1 ||
+        $(printf -- '-Pfmux_occ_netlist_tb.%s ' $parameters) -DFMUX_TOP="$level" \
+        $bench "$build/srams.v" "$build/$level.v" $kit_models >"$build/compile.log" 2>&1 ||
         fail "compile failed or timed out (see $build/compile.log)"
     grep -q "will not be driven" "$build/compile.log" && fail "this iverilog leaves kit cell nets undriven, use Icarus 13 or later"
     built=$(date +%s)

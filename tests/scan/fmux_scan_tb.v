@@ -4,6 +4,11 @@
 
 `timescale 1ns/1ps
 
+// top module of the level (fmux or fmux4)
+`ifndef FMUX_TOP
+`define FMUX_TOP fmux
+`endif
+
 module fmux_scan_tb;
 
     parameter CHAINS     = 28;
@@ -71,7 +76,7 @@ module fmux_scan_tb;
     // Device under test
     // -------------------------------------------------------------------------
 
-    fmux dut (
+    `FMUX_TOP dut (
         .clk_samp       (clk_samp),
         .clk_cell       (clk_cell),
         .pclk           (pclk),
