@@ -4,18 +4,36 @@
 
 `timescale 1ns / 1ps
 
+// =============================================================================
+// Level
+// =============================================================================
+
+// fmux unless a level header among the bench files comes first and sets them
+`ifndef FMUX_TOP
+`define FMUX_TOP          fmux
+`endif
+`ifndef FMUX_CHANNELS
+`define FMUX_CHANNELS     3
+`endif
+`ifndef FMUX_SCAN_CHAINS
+`define FMUX_SCAN_CHAINS  28
+`endif
+`ifndef FMUX_CASES
+`define FMUX_CASES        "tests/cases"
+`endif
+
 module fmux_tb;
 
     // =========================================================================
     // Constants
     // =========================================================================
 
-    localparam int CHANNELS    = 3;
-    localparam int SCAN_CHAINS = 28;
+    localparam int CHANNELS    = `FMUX_CHANNELS;
+    localparam int SCAN_CHAINS = `FMUX_SCAN_CHAINS;
 
     // Arrays of queues get a power-of-two size. Verilator 5.046 gives every element of a
     // non-power-of-two array one shared queue when push_back is called through a variable index.
-    localparam int QUEUE_ROWS  = 4;
+    localparam int QUEUE_ROWS  = 1 << $clog2(CHANNELS);
 
     localparam logic [11:0] REG_ID         = 12'h000;
     localparam logic [11:0] REG_CTRL       = 12'h004;
@@ -103,7 +121,7 @@ module fmux_tb;
     logic [SCAN_CHAINS-1:0]     scan_in     = '0;
     wire  [SCAN_CHAINS-1:0]     scan_out;
 
-    fmux dut (
+    `FMUX_TOP dut (
         .clk_samp       (clk_samp),
         .clk_cell       (clk_cell),
         .pclk           (pclk),
@@ -2588,7 +2606,7 @@ module fmux_tb;
         if (scan_record && scan_out !== '0)
             scan_seen = 1'b1;
         if (scan_tied && scan_out !== '0)
-            fail($sformatf("scan_out 0x%07h on a design without stitched chains", scan_out));
+            fail($sformatf("scan_out 0x%h on a design without stitched chains", scan_out));
         if (test_watch && $realtime != tclk_rise_ns)
             fail($sformatf("scan_out changes %0.3f ns after the last rising edge of tclk", $realtime - tclk_rise_ns));
     end
@@ -2757,11 +2775,11 @@ module fmux_tb;
         tclk_expect(REG_ID, 32'hFFFFFFFF, ID_VALUE, "ID in shift");
         tclk_expect(REG_STATUS, 32'h3, 32'h0, "STATUS in-reset bits in shift");
         tclk_write(REG_SF_PERIOD, 32'h0000_1234);
-        tclk_write(channel_reg(2, OFS_AMP_SP_CP), 32'h1357_2468);
+        tclk_write(channel_reg(CHANNELS - 1, OFS_AMP_SP_CP), 32'h1357_2468);
         tclk_write(REG_CTRL, 32'hFFFF_FFFF);
         tclk_expect(REG_SF_PERIOD, field_mask(REG_SF_PERIOD), 32'h0000_1234, "SF_PERIOD in shift");
-        tclk_expect(channel_reg(2, OFS_AMP_SP_CP), field_mask(channel_reg(2, OFS_AMP_SP_CP)), 32'h1357_2468,
-                    "AMP_SP_CP in shift");
+        tclk_expect(channel_reg(CHANNELS - 1, OFS_AMP_SP_CP), field_mask(channel_reg(CHANNELS - 1, OFS_AMP_SP_CP)),
+                    32'h1357_2468, "AMP_SP_CP in shift");
         tclk_expect(REG_CTRL, field_mask(REG_CTRL), 32'hFFFF_FFFF, "CTRL in shift");
 
         // a load crosses into clk_cell and clk_samp, both on tclk
@@ -2785,7 +2803,7 @@ module fmux_tb;
         end
         ifft_smp_valid = 1'b0;
         repeat (3) tclk_pulse();
-        if (ifft_smp_ready !== 3'b110)
+        if (ifft_smp_ready !== {{(CHANNELS - 1){1'b1}}, 1'b0})
             fail($sformatf("ifft_smp_ready %b with channel 0's sample FIFO full", ifft_smp_ready));
         // The reset is asynchronous at the pin, so it acts with tclk held low throughout.
         test_watch = 1'b0;
@@ -2806,7 +2824,7 @@ module fmux_tb;
         offer_cell(1'b0);
         tclk_pulse();
         west_idle();
-        ifft_car_ready = 3'b001;
+        ifft_car_ready = CHANNELS'(1);
         for (int i = 0; i < 200 && ifft_car_valid !== 1'b1; i++)
             tclk_pulse();
         ifft_car_ready = '0;
@@ -3001,7 +3019,7 @@ module fmux_tb;
                 "workload", "mixed", "cfgchange", "bias": case_name = test_name;
                 default:                                  case_name = "strobe";
             endcase
-        case_dir = {"tests/cases/", case_name};
+        case_dir = {`FMUX_CASES, "/", case_name};
         note($sformatf("test %s, case %s, seed %0d", test_name, case_name, seed));
         load_case();
         if (!$value$plusargs("watchdog_us=%f", watchdog_us))

@@ -10,6 +10,8 @@ import pathlib
 import random
 import sys
 
+import pytest
+
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
@@ -450,11 +452,13 @@ def test_disabled_channel_sends_zero():
 # -----------------------------------------------------------------------------
 
 
-def test_committed_cases_are_generated(tmp_path):
-    assert make_cases.main(["--out", str(tmp_path)]) == 0
-    committed = ROOT / "tests" / "cases"
+@pytest.mark.parametrize("channels", sorted(make_cases.LEVELS))
+def test_committed_cases_are_generated(tmp_path, channels):
+    assert make_cases.main(["--channels", str(channels), "--out", str(tmp_path)]) == 0
+    committed = ROOT / "tests" / "cases" / make_cases.LEVELS[channels]
+    levels = {folder for folder in make_cases.LEVELS.values() if folder}
     names = sorted(os.listdir(tmp_path))
-    assert names and sorted(os.listdir(committed)) == names
+    assert names and sorted(set(os.listdir(committed)) - levels) == names
     for name in names:
         files = sorted(os.listdir(tmp_path / name))
         assert sorted(os.listdir(committed / name)) == files

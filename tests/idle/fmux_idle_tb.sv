@@ -6,7 +6,7 @@
 
 module fmux_idle_tb;
 
-    localparam int CHANNELS = 3;
+    localparam int CHANNELS = `FMUX_CHANNELS;
 
     fmux_tb bench ();
 

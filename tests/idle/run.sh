@@ -8,13 +8,12 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
-# DUT_FILES can name a patched copy of the RTL.
+# FMUX_LEVEL picks the level, and DUT_FILES can name a patched copy of its RTL.
+level=${FMUX_LEVEL:-fmux}
 build=${BUILD_DIR:-build/idle_check}
-dut_files=${DUT_FILES:-$(ls rtl/*.v 2>/dev/null)}
 threads=${IDLE_THREADS:-2}
 time_limit=${IDLE_TIMEOUT:-600}
 runs="test=disable,seed=12 test=workload,seed=1"
-bench_files="tb/fmux_tb.sv tests/idle/fmux_idle_tb.sv"
 own_models="tests/scan/sg13g2_slgcp_1.v tests/scan/sg13g2_mux2_2.v"
 cell_lib=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 srams=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -31,12 +30,26 @@ for tool in verilator yosys python3 timeout; do
     command -v $tool >/dev/null || fail "$tool not found"
 done
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+case $level in
+    fmux) design=design.json ;;
+    *)    design=designs/$level.json ;;
+esac
+[ -f "$design" ] || fail "missing $design for level $level"
+
+# design and bench files, and the first clock's period, from the level's design file
+design_field() {
+    python3 -c 'import json, sys
+design = json.load(open(sys.argv[1]))
+print({"files": " ".join(design["files"]), "bench": " ".join(design["bench"]["files"]),
+       "period": design["clocks"][0]["period_ns"]}[sys.argv[2]])' "$design" "$1"
+}
+dut_files=${DUT_FILES:-$(design_field files)} || fail "no design files in $design"
+bench_files="$(design_field bench) tests/idle/fmux_idle_tb.sv" || fail "no bench files in $design"
+period=$(design_field period) || fail "no clock period in $design"
 [ -n "$dut_files" ] || fail "no design files"
-for file in design.json $bench_files $own_models $dut_files $sram_models "$cell_lib"; do
+for file in $bench_files $own_models $dut_files $sram_models "$cell_lib"; do
     [ -f "$file" ] || fail "missing $file"
 done
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') ||
-    fail "no clock period in design.json"
 
 rm -rf "$build"
 mkdir -p "$build" || fail "cannot create $build"
@@ -67,7 +80,7 @@ timeout "$time_limit" verilator --cc --main --exe --build --timing -j "$threads"
     $sram_models "$build/cells.v" $own_models $dut_files $bench_files >"$build/compile.log" 2>&1 ||
     fail "compile failed or timed out (see $build/compile.log)"
 built=$(date +%s)
-echo "compile $((built - start)) s"
+echo "level $level, compile $((built - start)) s"
 
 # -----------------------------------------------------------------------------
 # Runs

@@ -4,10 +4,21 @@
 
 `timescale 1ns/1ps
 
+// fmux unless the level header, compiled first, sets these
+`ifndef FMUX_TOP
+`define FMUX_TOP          fmux
+`endif
+`ifndef FMUX_CHANNELS
+`define FMUX_CHANNELS     3
+`endif
+`ifndef FMUX_SCAN_CHAINS
+`define FMUX_SCAN_CHAINS  28
+`endif
+
 module fmux_xcheck_tb;
 
-    localparam CHANNELS    = 4;
-    localparam SCAN_CHAINS = 24;
+    localparam CHANNELS    = `FMUX_CHANNELS;
+    localparam SCAN_CHAINS = `FMUX_SCAN_CHAINS;
 
     localparam real SAMP_PERIOD = 9.1146;
     localparam real CELL_PERIOD = 10.0;
@@ -72,10 +83,7 @@ module fmux_xcheck_tb;
     reg     watching;
     reg [8*100-1:0] step_name;
 
-    fmux #(
-        .CHANNELS    (CHANNELS),
-        .SCAN_CHAINS (SCAN_CHAINS)
-    ) dut (
+    `FMUX_TOP dut (
         .clk_samp       (clk_samp),
         .clk_cell       (clk_cell),
         .pclk           (pclk),
