@@ -46,7 +46,6 @@ CP_SIZE         = 352
 
 P1_CARRIERS     = 853
 P1_ACTIVE       = 384
-CHANNELS        = 3
 
 # Distinct amplitudes, so that every pilot class can be told from its value
 AMP_SP          = 1000
@@ -113,6 +112,8 @@ class Case:
     n_t2:      int = 1
     continual: tuple = ()
     reserved:  tuple = ()
+    full:      bool = False
+    top:       bool = False
 
     @property
     def carriers(self):
@@ -157,15 +158,22 @@ class Case:
 
     def title(self):
         mode = "extended" if self.extended else "normal"
-        return "%s %s %s" % (self.fft, mode, self.pattern)
+        return "%s %s %s%s" % (self.fft, mode, self.pattern, ", full lists" if self.full else "")
 
 
 def shifted(positions, offset):
     return tuple(position + offset for position in positions)
 
 
-# Each run of the RTL harness takes up to three cases, one on each channel.
-# Continual-pilot and reserved lists hold only what is recorded.
+# The 32K PP7 set as software loads it: the groups merged, sorted and without
+# duplicates.
+CP_32K_PP7 = tuple(sorted(set(position for group in facts.CP_32K_PP7_GROUPS.values() for position in group)))
+CP_32K_PP7_EXTENDED = tuple(sorted(set(CP_32K_PP7 + facts.CP_32K_PP7_EXTENDED_ADDED)))
+
+# Each run of the RTL harness takes up to three cases, on channels 0, 1 and 2
+# in order. A case marked top goes on the level's highest channel instead, so
+# that the fourth channel of a four-channel level is tested too. The first
+# three runs load only the recorded positions, the last one the full 32K lists.
 RUNS = [
     [
         Case("1k_pp1", "1K", False, "PP1", n_p2=2, n_data=62, n_t2=2, reserved=facts.P2_RESERVED_1K),
@@ -185,8 +193,26 @@ RUNS = [
              reserved=shifted(facts.P2_RESERVED_8K_KNOWN, facts.K_EXT["8K"])),
         Case("8k_pp8", "8K", False, "PP8", n_p2=2, n_data=4, reserved=facts.P2_RESERVED_8K_KNOWN),
     ],
+    [
+        Case("32k_pp7_full", "32K", False, "PP7", n_p2=1, n_data=4, n_t2=2, full=True,
+             continual=CP_32K_PP7, reserved=facts.P2_RESERVED_32K),
+        Case("32k_ext_pp7_full", "32K", True, "PP7", n_p2=1, n_data=4, n_t2=2, full=True, top=True,
+             continual=CP_32K_PP7_EXTENDED, reserved=shifted(facts.P2_RESERVED_32K, facts.K_EXT["32K"])),
+    ],
 ]
 CASES = {case.name: case for run in RUNS for case in run}
+
+# The bad-load test writes this one continual pilot of the extended full list
+# one carrier higher into the RTL's table, while the model keeps the list.
+BAD_LOAD_CASE = "32k_ext_pp7_full"
+BAD_LOAD_POSITION = (10568, 10569)
+
+
+def channels_of(cases, channels):
+    """Channel of each case of a run on a level with this many channels."""
+    placed = [channels - 1 if case.top else index for index, case in enumerate(cases)]
+    assert len(set(placed)) == len(placed) and max(placed) < channels, "cases overlap on a channel"
+    return placed
 
 # -----------------------------------------------------------------------------
 # Tables and register writes
@@ -217,7 +243,7 @@ def pack_gaps(words, first, size, positions):
         words[first + index // 2] |= gap << (16 * (index % 2))
 
 
-def table_words(case):
+def table_words(case, continual=None):
     words = [0] * TABLE_WORDS
     for index, gap in enumerate(P1_GAPS):
         words[WORD_P1_GAP + index // 4] |= gap << (8 * (index % 4))
@@ -225,11 +251,19 @@ def table_words(case):
     pack_bits(words, WORD_S1, S1_CHIPS)
     pack_bits(words, WORD_PN, PN_CHIPS)
     pack_gaps(words, WORD_RESERVED, RESERVED_SIZE, case.reserved)
-    pack_gaps(words, WORD_CP, CP_SIZE, case.continual)
+    pack_gaps(words, WORD_CP, CP_SIZE, case.continual if continual is None else continual)
     return words
 
 
-def channel_writes(channel, case):
+def loaded_continual(case, bad_load):
+    if not bad_load or case.name != BAD_LOAD_CASE:
+        return case.continual
+    right, wrong = BAD_LOAD_POSITION
+    assert right in case.continual_set and wrong not in case.continual_set
+    return tuple(sorted(set(case.continual) - {right} | {wrong}))
+
+
+def channel_writes(channel, case, bad_load=False):
     base = CHANNEL_BASE + CHANNEL_STRIDE * channel
     writes = [
         (base + REG_CARRIERS, case.carriers | case.k_ext << 16 | int(case.extended) << 28),
@@ -243,15 +277,18 @@ def channel_writes(channel, case):
         (base + REG_BALANCE, 0),
         (base + REG_TABLE_ADDR, 0),
     ]
-    writes += [(base + REG_TABLE_DATA, word) for word in table_words(case)]
+    words = table_words(case, loaded_continual(case, bad_load))
+    writes += [(base + REG_TABLE_DATA, word) for word in words]
     return writes
 
 
-def run_script(cases):
+def run_script(cases, channels, bad_load=False):
     writes = []
-    for channel, case in enumerate(cases):
-        writes += channel_writes(channel, case)
-    writes += [(REG_SF_PERIOD, 1 << 20), (REG_CTRL, (1 << len(cases)) - 1), (REG_CFG_LOAD, 1)]
+    enable = 0
+    for channel, case in zip(channels_of(cases, channels), cases):
+        writes += channel_writes(channel, case, bad_load)
+        enable |= 1 << channel
+    writes += [(REG_SF_PERIOD, 1 << 20), (REG_CTRL, enable), (REG_CFG_LOAD, 1)]
     return writes
 
 
@@ -371,7 +408,7 @@ class Book:
 
     def report(self, target):
         for fact in self.facts.values():
-            print("FACT %s %-22s %7d  %s" % ("FAIL" if fact.failed() else "PASS", fact.name, fact.checked,
+            print("FACT %s %-24s %7d  %s" % ("FAIL" if fact.failed() else "PASS", fact.name, fact.checked,
                                              fact.text))
             for reason in fact.unable:
                 print("       could not run: %s" % reason)
@@ -399,13 +436,23 @@ FACTS = [
     ("p2_cells_1k", "1K P2 symbol: 285 P2 pilots, 10 reserved carriers, 558 cells"),
     ("p2_cells_8k", "8K normal P2 symbol: 4472 cells with 72 reserved (5 loaded)"),
     ("p2_cells_8k_extended", "8K extended P2 symbol: 136 cells fewer than release 1.0 (5 of 72 reserved loaded)"),
-    ("p2_cells_32k", "32K normal P2 symbol: P2_STEP 6, 22432 cells with 288 reserved (none loaded)"),
+    ("p2_cells_32k", "32K normal P2 symbol: P2_STEP 6, 22432 cells with 288 reserved, plus those not loaded"),
     ("p2_band_extended", "every carrier of the K_ext bands of an extended P2 symbol is a P2 pilot"),
     ("p2_reserved", "P2 reserved carriers are 0 and take no cell"),
     ("p2_no_continual", "no continual pilot in P2 symbols"),
     ("cp_on_sp", "32K PP7 normal, k = 264: A_SP when l mod 4 = 3, else A_CP"),
     ("kext_offset", "normal 8K and 32K pilots carry w(k + K_ext), extended ones w(k)"),
     ("extended_sp", "extended 8K PP7 and PP8 scattered pilots at (k - K_ext) mod (Dx Dy)"),
+    ("full_lists", "32K PP7 groups give 180 positions (182 extended) from the recorded first ten, "
+                   "and 288 reserved carriers miss every P2 pilot"),
+    ("cells_32k_full", "32K PP7 with the full lists: 22432 cells in each P2 symbol, 26836 normal and "
+                       "27404 extended in each data symbol"),
+]
+
+# The RTL's captures are also compared with the model, word by word.
+MODEL_FACTS = [
+    ("model_full_lists", "32K PP7 with the full lists, normal and extended: class and value of every "
+                         "carrier equal the model's"),
 ]
 
 
@@ -413,12 +460,11 @@ FACTS = [
 NOT_COVERED = [
     "P1 carrier positions (a stand-in at 44 + 2i is loaded) and the coded bits after the first S1 copy "
     "(no S2 pattern is recorded)",
-    "32K PP7 continual pilots: %d of %d normal and %d of %d extended positions are loaded" %
-    (len(facts.CP_32K_PP7_FIRST), facts.CP_32K_PP7_COUNT,
-     len(facts.CP_32K_PP7_FIRST) + len(facts.CP_32K_PP7_EXTENDED_ADDED), facts.CP_32K_PP7_EXTENDED_COUNT),
-    "no 1K or 8K normal-mode continual-pilot list, so no count of cells of a data symbol (C_DATA)",
-    "P2 reserved carriers: 1K complete, 8K %d of %d, 32K none" %
+    "no 1K or 8K continual-pilot list, so no count of cells of a 1K or 8K data symbol (C_DATA)",
+    "P2 reserved carriers: 1K and 32K complete, 8K %d of %d" %
     (len(facts.P2_RESERVED_8K_KNOWN), facts.P2_RESERVED_8K_COUNT),
+    "the typed-in 32K lists position by position: a position typed wrong but still off the scattered "
+    "pilots (continual) or the P2 pilots (reserved) keeps every count above",
     "PN chips beyond %d, the 2K, 4K and 16K modes, PP3 to PP6, MISO and frame closing symbols" %
     (len(PN_CHIPS) - 1),
 ]
@@ -431,9 +477,9 @@ def case_facts(case):
     ]
 
 
-def new_book(cases):
+def new_book(cases, more_facts=()):
     book = Book()
-    for name, text in FACTS:
+    for name, text in FACTS + list(more_facts):
         book.declare(name, text)
     for case in cases:
         for name, text in case_facts(case):
@@ -461,6 +507,26 @@ def check_inputs(book):
                            (WORD_PN, facts.TABLE_WORD_106)):
         book.check("inputs", words[address] == value,
                    "table word %d is 0x%08X, recorded 0x%08X" % (address, words[address], value))
+
+    groups = facts.CP_32K_PP7_GROUPS
+    for name, size in facts.CP_32K_PP7_GROUP_SIZES.items():
+        book.check("full_lists", len(groups[name]) == size,
+                   "group %s has %d positions, recorded %d" % (name, len(groups[name]), size))
+    book.check("full_lists", len(CP_32K_PP7) == facts.CP_32K_PP7_COUNT,
+               "32K PP7 set has %d positions, recorded %d" % (len(CP_32K_PP7), facts.CP_32K_PP7_COUNT))
+    book.check("full_lists", len(CP_32K_PP7_EXTENDED) == facts.CP_32K_PP7_EXTENDED_COUNT,
+               "extended set has %d positions, recorded %d" %
+               (len(CP_32K_PP7_EXTENDED), facts.CP_32K_PP7_EXTENDED_COUNT))
+    first = CP_32K_PP7[:len(facts.CP_32K_PP7_FIRST)]
+    book.check("full_lists", first == facts.CP_32K_PP7_FIRST,
+               "32K PP7 set starts %s, recorded %s" % (first, facts.CP_32K_PP7_FIRST))
+    reserved = facts.P2_RESERVED_32K
+    book.check("full_lists", len(set(reserved)) == len(reserved) == facts.P2_RESERVED_32K_COUNT,
+               "%d reserved carriers, %d distinct, recorded %d" %
+               (len(reserved), len(set(reserved)), facts.P2_RESERVED_32K_COUNT))
+    last = facts.CARRIERS_NORMAL["32K"] - 1
+    on_pilots = [k for k in reserved if k % facts.P2_STEP["32K"] == 0 or not 0 < k < last]
+    book.check("full_lists", not on_pilots, "reserved carriers on P2 pilots or edges: %s" % on_pilots)
 
 
 def check_p1(book, case, frame, words):
@@ -556,6 +622,8 @@ def check_case(book, case, words):
                 check_rules(book, case, frame, symbol, k, want, kind, value, class_good)
             if symbol < case.n_p2:
                 check_p2_count(book, case, frame, symbol, cells)
+            if case.full:
+                check_full_count(book, case, frame, symbol, cells)
             position += case.carriers
 
 
@@ -639,18 +707,63 @@ def check_p2_count(book, case, frame, symbol, cells):
                    (where, cells, expected, unloaded))
 
 
-def check_streams(streams, target):
-    """streams: case name -> captured words, or the reason why there are none."""
+def check_full_count(book, case, frame, symbol, cells):
+    if symbol < case.n_p2:
+        expected = facts.C_P2[case.fft]
+    else:
+        expected = facts.C_DATA_32K_PP7["extended" if case.extended else "normal"]
+    book.check("cells_32k_full", cells == expected, "%s frame %d l=%d: %d cells, recorded %d" %
+               (case.name, frame, symbol, cells, expected))
+
+
+def carrier_places(case):
+    """(frame, symbol, k) of every carrier word of a superframe; symbol is None in the P1."""
+    places = []
+    for frame in range(case.n_t2):
+        places += [(frame, None, k) for k in range(P1_CARRIERS)]
+        for symbol in range(case.symbols):
+            places += [(frame, symbol, k) for k in range(case.carriers)]
+    return places
+
+
+def check_model_match(book, case, words, model_words):
+    if isinstance(model_words, str):
+        book.unable("model_full_lists", "%s: %s" % (case.name, model_words))
+        return
+    if len(words) < len(model_words):
+        book.unable("model_full_lists", "%s: %d of %d carriers captured" %
+                    (case.name, len(words), len(model_words)))
+        return
+    for (frame, symbol, k), word, model_word in zip(carrier_places(case), words, model_words):
+        def miss():
+            rtl_kind, rtl_value, rtl_marker = decode(word)
+            model_kind, model_value, model_marker = decode(model_word)
+            symbol_name = "P1" if symbol is None else "l=%d" % symbol
+            return "%s frame %d %s k=%d: RTL %s marker %d, model %s marker %d" % (
+                case.name, frame, symbol_name, k, describe(rtl_kind, rtl_value), rtl_marker,
+                describe(model_kind, model_value), model_marker)
+        book.check("model_full_lists", word == model_word, miss)
+
+
+def check_streams(streams, target, model=None):
+    """streams: case name -> captured words, or the reason why there are none.
+
+    model, for the RTL: case name -> the model's words, compared for the full-list cases.
+    """
     cases = [CASES[name] for name in streams]
-    book = new_book(cases)
+    book = new_book(cases, MODEL_FACTS if model is not None else ())
     check_inputs(book)
     for case in cases:
         stream = streams[case.name]
         if isinstance(stream, str):
             for name, _ in case_facts(case):
                 book.unable(name, "%s: %s" % (case.name, stream))
+            if model is not None and case.full:
+                book.unable("model_full_lists", "%s: %s" % (case.name, stream))
             continue
         check_case(book, case, stream)
+        if model is not None and case.full:
+            check_model_match(book, case, stream, model[case.name])
     return book
 
 # -----------------------------------------------------------------------------
@@ -658,35 +771,50 @@ def check_streams(streams, target):
 # -----------------------------------------------------------------------------
 
 
-def write_cases(folder):
+# runs.txt: run name, then the carrier count of each channel of the level
+def write_cases(folder, channels, bad_load=False):
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, "runs.txt"), "w") as runs:
         for index, cases in enumerate(RUNS):
             name = "run%d" % index
+            placed = channels_of(cases, channels)
             with open(os.path.join(folder, name + ".hex"), "w") as script:
-                script.write("// generated by tests/conformance/conformance.py: %s\n" %
-                             ", ".join(case.name for case in cases))
-                for address, data in run_script(cases):
+                script.write("// generated by tests/conformance/conformance.py: %s%s\n" %
+                             (", ".join("%s on channel %d" % (case.name, channel)
+                                        for case, channel in zip(cases, placed)),
+                              ", bad load" if bad_load else ""))
+                for address, data in run_script(cases, channels, bad_load):
                     script.write("%03x %08x\n" % (address, data))
-            counts = [case.length for case in cases] + [0] * (CHANNELS - len(cases))
+            counts = [0] * channels
+            for case, channel in zip(cases, placed):
+                counts[channel] = case.length
             runs.write("%s %s\n" % (name, " ".join(str(count) for count in counts)))
 
 
 def read_captures(folder):
+    try:
+        with open(os.path.join(folder, "cases", "runs.txt")) as handle:
+            channels = {line.split()[0]: len(line.split()) - 1 for line in handle if line.strip()}
+    except OSError as error:
+        return {name: "no run list (%s)" % error for name in CASES}
     streams = {}
     for index, cases in enumerate(RUNS):
-        path = os.path.join(folder, "run%d.carriers" % index)
-        captured = [[] for _ in range(CHANNELS)]
+        name = "run%d" % index
+        if name not in channels:
+            for case in cases:
+                streams[case.name] = "%s is not in the run list" % name
+            continue
+        captured = [[] for _ in range(channels[name])]
         try:
-            with open(path) as handle:
+            with open(os.path.join(folder, name + ".carriers")) as handle:
                 for line in handle:
                     channel, word = line.split()
                     captured[int(channel)].append(int(word, 16))
-        except (OSError, ValueError) as error:
+        except (OSError, ValueError, IndexError) as error:
             for case in cases:
                 streams[case.name] = "no capture (%s)" % error
             continue
-        for channel, case in enumerate(cases):
+        for case, channel in zip(cases, channels_of(cases, channels[name])):
             streams[case.name] = captured[channel]
     return streams
 
@@ -695,16 +823,17 @@ def read_captures(folder):
 # -----------------------------------------------------------------------------
 
 
-def model_streams():
+def model_streams(cases=None):
+    cases = list(CASES.values()) if cases is None else cases
     # MODEL_DIR can name another copy of the model.
     sys.path.insert(0, os.environ.get("MODEL_DIR", os.path.join(ROOT, "model")))
     try:
         import fmux_model as model
     except Exception as error:  # noqa: BLE001
-        return {case.name: "model does not load (%s)" % error for case in CASES.values()}
+        return {case.name: "model does not load (%s)" % error for case in cases}
     fields = {field.name for field in dataclasses.fields(model.ChannelConfig)}
     streams = {}
-    for case in CASES.values():
+    for case in cases:
         missing = [name for name in ("k_ext", "extended") if name not in fields]
         if missing:
             streams[case.name] = "ChannelConfig has no field %s" % ", ".join(missing)
@@ -733,6 +862,9 @@ def main(argv=None):
     commands = parser.add_subparsers(dest="command", required=True)
     cases = commands.add_parser("cases", help="write the RTL harness scripts")
     cases.add_argument("folder")
+    cases.add_argument("--channels", type=int, required=True, help="channel count of the level")
+    cases.add_argument("--bad-load", action="store_true",
+                       help="load one continual pilot of the extended full list one carrier off")
     rtl = commands.add_parser("check-rtl", help="check the RTL harness captures")
     rtl.add_argument("folder")
     rtl.add_argument("--expect-miss", default=None,
@@ -741,12 +873,13 @@ def main(argv=None):
     args = parser.parse_args(argv)
 
     if args.command == "cases":
-        write_cases(args.folder)
+        write_cases(args.folder, args.channels, args.bad_load)
         return 0
     if args.command == "check-model":
         return 1 if check_streams(model_streams(), "model").report("model") else 0
 
-    book = check_streams(read_captures(args.folder), "rtl")
+    full_cases = [case for case in CASES.values() if case.full]
+    book = check_streams(read_captures(args.folder), "rtl", model_streams(full_cases))
     failed = book.report("rtl")
     if args.expect_miss is None:
         return 1 if failed else 0

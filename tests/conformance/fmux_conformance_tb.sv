@@ -4,10 +4,16 @@
 
 `timescale 1ns / 1ps
 
-module fmux_conformance_tb;
+// The level's top is fmux unless FMUX_TOP names another. The bench's
+// parameters must be set to that top's own defaults.
+`ifndef FMUX_TOP
+`define FMUX_TOP fmux
+`endif
 
-    localparam int CHANNELS    = 3;
-    localparam int SCAN_CHAINS = 28;
+module fmux_conformance_tb #(
+    parameter int CHANNELS    = 3,
+    parameter int SCAN_CHAINS = 28
+);
 
     localparam logic [11:0] REG_CFG_LOAD = 12'h00C;
     localparam logic [11:0] REG_STATUS   = 12'h010;
@@ -56,7 +62,7 @@ module fmux_conformance_tb;
     always #20.0   pclk     = ~pclk;
     always #20.0   tclk     = ~tclk;
 
-    fmux dut (
+    `FMUX_TOP dut (
         .clk_samp       (clk_samp),
         .clk_cell       (clk_cell),
         .pclk           (pclk),
@@ -251,9 +257,8 @@ module fmux_conformance_tb;
             captured[k]   = 0;
             cell_index[k] = 0;
         end
-        void'($value$plusargs("carriers0=%d", wanted[0]));
-        void'($value$plusargs("carriers1=%d", wanted[1]));
-        void'($value$plusargs("carriers2=%d", wanted[2]));
+        for (int k = 0; k < CHANNELS; k++)
+            void'($value$plusargs($sformatf("carriers%0d=%%d", k), wanted[k]));
         output_file = $fopen(output_path, "w");
         if (output_file == 0)
             stop($sformatf("ERROR cannot write %s", output_path));
@@ -277,11 +282,18 @@ module fmux_conformance_tb;
                 if (captured[k] < wanted[k])
                     done = 1'b0;
             if (!done && $realtime - last_carrier_ns > idle_limit_us * 1000.0)
-                stop($sformatf("TIMEOUT captured %0d %0d %0d of %0d %0d %0d carriers after %0d %0d %0d cells",
-                               captured[0], captured[1], captured[2], wanted[0], wanted[1], wanted[2],
-                               cell_index[0], cell_index[1], cell_index[2]));
+                stop($sformatf("TIMEOUT captured %s of %s carriers after %s cells",
+                               counts(captured), counts(wanted), counts(cell_index)));
         end
-        stop($sformatf("DONE captured %0d %0d %0d carriers", captured[0], captured[1], captured[2]));
+        stop($sformatf("DONE captured %s carriers", counts(captured)));
     end
+
+    function automatic string counts(input int values [CHANNELS]);
+        string text;
+        text = "";
+        for (int k = 0; k < CHANNELS; k++)
+            text = {text, k == 0 ? "" : " ", $sformatf("%0d", values[k])};
+        return text;
+    endfunction
 
 endmodule

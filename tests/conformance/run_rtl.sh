@@ -9,7 +9,9 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
 # RTL_DIR can name another copy of the RTL, for example an older release.
+# A level other than fmux (FMUX_LEVEL) takes its top from RTL_DIR/levels.
 rtl_dir=${RTL_DIR:-rtl}
+level=${FMUX_LEVEL:-fmux}
 build=${BUILD_DIR:-build/conformance/rtl}
 threads=${CONFORMANCE_THREADS:-2}
 time_limit=${CONFORMANCE_TIMEOUT:-600}
@@ -31,11 +33,27 @@ for tool in verilator yosys "$python" timeout; do
     command -v "$tool" >/dev/null || fail "$tool not found"
 done
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
-dut_files=$(ls "$rtl_dir"/*.v 2>/dev/null)
-[ -n "$dut_files" ] || fail "no design files in $rtl_dir"
-for file in $here/fmux_conformance_tb.sv $own_models $sram_models "$cell_lib"; do
+if [ "$level" = fmux ]; then
+    top_file=$rtl_dir/fmux.v
+    dut_files=$(ls "$rtl_dir"/*.v 2>/dev/null)
+else
+    top_file=$rtl_dir/levels/$level.v
+    dut_files="$top_file $(ls "$rtl_dir"/fmux_*.v 2>/dev/null)"
+fi
+for file in $here/fmux_conformance_tb.sv $own_models $sram_models "$cell_lib" "$top_file"; do
     [ -f "$file" ] || fail "missing $file"
 done
+grep -q "^module $level\b" "$top_file" || fail "$top_file holds no module $level"
+[ "$(echo "$dut_files" | wc -w)" -gt 1 ] || fail "no unit files in $rtl_dir"
+
+# The bench takes the level's channel and chain counts from its top.
+parameter() {
+    sed -n "s/^ *parameter $1 *= *\([0-9]*\).*/\1/p" "$top_file"
+}
+channels=$(parameter CHANNELS)
+scan_chains=$(parameter SCAN_CHAINS)
+[ -n "$channels" ] && [ -n "$scan_chains" ] || fail "no CHANNELS or SCAN_CHAINS default in $top_file"
+echo "level $level, $channels channels, $scan_chains scan chains, RTL from $rtl_dir"
 
 rm -rf "$build"
 mkdir -p "$build" || fail "cannot create $build"
@@ -45,7 +63,13 @@ build=$(cd "$build" && pwd)
 # Cases
 # -----------------------------------------------------------------------------
 
-"$python" $here/conformance.py cases "$build/cases" || fail "case writer failed"
+# CONFORMANCE_BAD_LOAD=1 loads one continual pilot of the extended full list
+# one carrier off, which the model comparison must catch.
+bad_load=""
+[ "${CONFORMANCE_BAD_LOAD:-0}" = 1 ] && bad_load=--bad-load
+# shellcheck disable=SC2086
+"$python" $here/conformance.py cases "$build/cases" --channels "$channels" $bad_load ||
+    fail "case writer failed"
 [ -s "$build/cases/runs.txt" ] || fail "case writer wrote no run list"
 
 # -----------------------------------------------------------------------------
@@ -64,6 +88,7 @@ start=$(date +%s)
 # shellcheck disable=SC2086
 timeout "$time_limit" verilator --cc --main --exe --build --timing -j "$threads" --build-jobs "$threads" \
     --top-module fmux_conformance_tb -Mdir "$build/obj" -o fmux_conformance_tb --timescale 1ns/1ps \
+    -DFMUX_TOP="$level" -GCHANNELS="$channels" -GSCAN_CHAINS="$scan_chains" \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
     -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
     $sram_models "$build/cells.v" $own_models $dut_files $here/fmux_conformance_tb.sv \
@@ -78,16 +103,22 @@ echo "compile $((built - start)) s"
 
 # runs.txt: run name, then the carrier count of each channel
 run_one() {
-    local name=$1 count0=$2 count1=$3 count2=$4
+    local name=$1
+    shift
+    local counts=() channel=0
+    for count in "$@"; do
+        counts+=("+carriers$channel=$count")
+        channel=$((channel + 1))
+    done
     timeout "$time_limit" "$build/obj/fmux_conformance_tb" +verilator+seed+1 \
-        +script="$build/cases/$name.hex" +out="$build/$name.carriers" \
-        +carriers0="$count0" +carriers1="$count1" +carriers2="$count2" >"$build/$name.log" 2>&1
+        +script="$build/cases/$name.hex" +out="$build/$name.carriers" "${counts[@]}" >"$build/$name.log" 2>&1
     echo "exit $?" >>"$build/$name.log"
 }
 
 jobs_running=0
-while read -r name count0 count1 count2; do
-    run_one "$name" "$count0" "$count1" "$count2" &
+while read -r name counts; do
+    # shellcheck disable=SC2086
+    run_one "$name" $counts &
     jobs_running=$((jobs_running + 1))
     if [ $jobs_running -ge "$threads" ]; then
         wait -n
