@@ -119,6 +119,18 @@ set port_buffer      sg13g2_buf_8
 set delay_cells      {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set balance_step     0.08
 
+# fmux builds one tree for each domain's flops. fmux4's logic band is wider
+# than one tree can span within the insertion limit, so its fast domains'
+# flops are cut into regions of equal flop count (columns by rows), and
+# every group of a domain gets a repeated trunk of its own from the first
+# trunk buffer, which the kit's fanout limit holds to eight groups (FMUX
+# specification, section 14).
+set level_regions {
+    fmux  {samp {1 1} cell {1 1} apb {1 1}}
+    fmux4 {samp {4 1} cell {2 2} apb {1 1}}
+}
+set clock_regions [dict get $level_regions $level]
+
 # The logic lies below the macro rows and their halo.
 set macro_floor 1e9
 set macro_top   0.0
@@ -130,6 +142,7 @@ foreach inst [$block getInsts] {
 }
 set logic_top    [expr {$macro_floor - $macro_halo - 10.0}]
 set macro_middle [expr {($macro_floor + $macro_top) / 2.0}]
+set macro_top_edge [expr {$macro_top + $macro_halo + 5.0}]
 
 estimate_parasitics -placement
 
@@ -147,6 +160,191 @@ foreach port {clk_samp clk_cell pclk tclk} {
         -buffer_name ${port}_in -net_name ${port}_in_net]
     dict set port_nets $port [output_net [get_full_name $buffer]]
 }
+
+# -----------------------------------------------------------------------------
+# Regional trunks
+# -----------------------------------------------------------------------------
+
+# Points along a path of straight segments in um: the first repeater at
+# first_step from its start, then one every trunk_step at most, the last one
+# at its end.
+proc path_points {waypoints first_step} {
+    global trunk_step
+    set lengths {}
+    set total 0.0
+    foreach from [lrange $waypoints 0 end-1] to [lrange $waypoints 1 end] {
+        set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+        lappend lengths $length
+        set total [expr {$total + $length}]
+    }
+    set first [expr {min($first_step, $total / 2.0)}]
+    set count [expr {max(1, int(ceil(($total - $first) / $trunk_step)))}]
+    set distances [list $first]
+    for {set index 1} {$index <= $count} {incr index} {
+        lappend distances [expr {$first + ($total - $first) * $index / double($count)}]
+    }
+    set points {}
+    foreach distance $distances {
+        set walked 0.0
+        foreach from [lrange $waypoints 0 end-1] to [lrange $waypoints 1 end] length $lengths {
+            if {$distance <= $walked + $length || $to eq [lindex $waypoints end]} {
+                set part [expr {$length > 0 ? min(1.0, ($distance - $walked) / $length) : 0.0}]
+                lassign $from x0 y0
+                lassign $to x1 y1
+                lappend points [list [expr {$x0 + ($x1 - $x0) * $part}] [expr {$y0 + ($y1 - $y0) * $part}]]
+                break
+            }
+            set walked [expr {$walked + $length}]
+        }
+    }
+    return $points
+}
+
+# A repeated trunk from a net along the waypoints to a root buffer at the
+# last one, which takes over the given loads. Returns the net that feeds the
+# root and the root's output net.
+proc group_trunk {net loads waypoints name {first_step 100.0}} {
+    global trunk_buffer root_buffer
+    set index 0
+    foreach point [path_points $waypoints $first_step] {
+        set net [split_loads $net $loads $trunk_buffer $point ${name}_trunk_$index]
+        set loads [load_iterms $net]
+        incr index
+    }
+    set root [split_loads $net $loads $root_buffer [lindex $waypoints end] ${name}_root]
+    return [list $net $root]
+}
+
+proc centroid {iterms} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        lassign [location_of $iterm] along up
+        set x [expr {$x + $along}]
+        set y [expr {$y + $up}]
+    }
+    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+# Flops cut into columns of equal count from west to east, each column into
+# rows of equal count from south to north.
+proc flop_regions {flops columns rows} {
+    set keyed {}
+    foreach iterm $flops {
+        lappend keyed [list {*}[location_of $iterm] $iterm]
+    }
+    set keyed [lsort -real -index 0 $keyed]
+    set regions {}
+    for {set column 0} {$column < $columns} {incr column} {
+        set first [expr {[llength $keyed] * $column / $columns}]
+        set last  [expr {[llength $keyed] * ($column + 1) / $columns - 1}]
+        set strip [lsort -real -index 1 [lrange $keyed $first $last]]
+        for {set row 0} {$row < $rows} {incr row} {
+            set low  [expr {[llength $strip] * $row / $rows}]
+            set high [expr {[llength $strip] * ($row + 1) / $rows - 1}]
+            lappend regions [lmap entry [lrange $strip $low $high] {lindex $entry 2}]
+        }
+    }
+    return $regions
+}
+
+# The widest gap between macro columns, where a trunk can cross the macro
+# rows to the north channel.
+proc macro_channel_x {} {
+    global dbu
+    set spans {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend spans [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+        }
+    }
+    set spans [lsort -real -index 0 $spans]
+    set reach [lindex $spans 0 1]
+    set best_width 0.0
+    set best_x [lindex $spans 0 0]
+    foreach span [lrange $spans 1 end] {
+        lassign $span low high
+        if {$low - $reach > $best_width} {
+            set best_width [expr {$low - $reach}]
+            set best_x [expr {($low + $reach) / 2.0}]
+        }
+        set reach [expr {max($reach, $high)}]
+    }
+    return $best_x
+}
+
+# Every group of the domain gets its own trunk from one buffer beside the
+# gate: the flop regions, the channel clock gates, the lower row's SRAM
+# clock pins, and the north channel, whose trunk crosses the macro rows in
+# the widest gap between them.
+proc regional_trunks {domain net flops north macros gates gate_x gate_y} {
+    global clock_regions trunk_buffer logic_top macro_top_edge tree_nets groups
+    lassign [dict get $clock_regions $domain] columns rows
+    set start [list [expr {$gate_x + 5.0}] $gate_y]
+    set net [split_loads $net [load_iterms $net] $trunk_buffer $start ${domain}_trunk_0]
+
+    set index 0
+    foreach loads [flop_regions $flops $columns $rows] {
+        lassign [centroid $loads] root_x root_y
+        set root_y [expr {min($root_y, $logic_top)}]
+        set name ${domain}_region_$index
+        lassign [group_trunk $net $loads [list $start [list $root_x [lindex $start 1]] [list $root_x $root_y]] $name] \
+            feed root
+        lappend tree_nets $root
+        dict set groups $domain $name [list $feed [driver_input $root] $loads]
+        puts [format "Region %-5s %-14s %5d flops, root at (%.0f, %.0f)" $domain $name [llength $loads] $root_x $root_y]
+        incr index
+    }
+
+    if {[llength $gates]} {
+        lassign [centroid $gates] root_x root_y
+        set root_y [expr {min($root_y, $logic_top)}]
+        lassign [group_trunk $net $gates [list $start [list $root_x [lindex $start 1]] [list $root_x $root_y]] \
+            ${domain}_gate] feed root
+        lappend tree_nets $root
+        foreach iterm $gates {
+            set name  [[$iterm getInst] getName]
+            set gated [output_net $name]
+            lappend tree_nets $gated
+            dict set groups $domain $name [list $feed [iterm_name $iterm] [load_iterms $gated]]
+        }
+    }
+
+    if {[llength $macros]} {
+        set root_x [lindex [centroid $macros] 0]
+        lassign [group_trunk $net $macros [list $start [list $root_x [lindex $start 1]] [list $root_x $logic_top]] \
+            ${domain}_macro] feed root
+        lappend tree_nets $root
+        foreach iterm $macros {
+            dict set groups $domain [iterm_name $iterm] [list $root [iterm_name $iterm] [list $iterm]]
+        }
+    }
+
+    # The north sinks are split at the widest gap between macro columns into
+    # a west and an east group. Each trunk runs below the macro rows to its
+    # root's x and crosses the rows in one unbuffered hop, since no cell can
+    # stand in the rows or their halos.
+    set channel_x [macro_channel_x]
+    set halves {}
+    foreach iterm $north {
+        dict lappend halves [expr {[lindex [location_of $iterm] 0] < $channel_x ? "north_west" : "north_east"}] $iterm
+    }
+    foreach half {north_west north_east} {
+        if {![dict exists $halves $half]} {
+            continue
+        }
+        set loads [dict get $halves $half]
+        lassign [centroid $loads] root_x root_y
+        lassign [group_trunk $net $loads [list $start [list $root_x [lindex $start 1]] [list $root_x $logic_top]] \
+            ${domain}_${half}_below] feed crossing
+        lassign [group_trunk $crossing [load_iterms $crossing] [list [list $root_x $macro_top_edge] [list $root_x $root_y]] \
+            ${domain}_$half 0.0] feed root
+        lappend tree_nets $root
+        dict set groups $domain $half [list $feed [driver_input $root] $loads]
+    }
+}
+
 
 # -----------------------------------------------------------------------------
 # Trunks
@@ -208,6 +406,12 @@ foreach {domain gate port} $domains {
     lassign [location_of [[[ord::get_db_block] findInst $gate] findITerm GCLK]] gate_x gate_y
     puts [format "Trunk %-5s %5d flops %4d north %2d macros %2d gates, from (%.0f, %.0f) to (%.0f, %.0f)" \
         $domain [llength $flops] [llength $north] [llength $macros] [llength $gates] $gate_x $gate_y $tap_x $tap_y]
+
+    lassign [dict get $clock_regions $domain] columns rows
+    if {$columns * $rows > 1} {
+        regional_trunks $domain $net $flops $north $macros $gates $gate_x $gate_y
+        continue
+    }
 
     # repeaters along the path, east first, the first one beside the gate
     set points [list [list [expr {$gate_x + 5.0}] $gate_y]]
