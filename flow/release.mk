@@ -11,7 +11,8 @@ SIGNOFF_CONFIG  := signoff/$(LEVEL).toml
 PATH_SESSIONS   := func:slow capture:slow shift:slow func:fast shift:fast capture:fast
 POWER_MODES     := shift capture
 
-.PHONY: release release-deck release-record release-summary worst-paths power-modes \
+.PHONY: release release-deck release-record release-summary worst-paths power-modes exception-report skew-breakdown \
+        test-timing-reports \
         test-worst-paths test-power-modes test-release-summary test-release
 
 # -----------------------------------------------------------------------------
@@ -35,6 +36,25 @@ worst-paths:
 	    fi; \
 	done; \
 	exit $$status
+
+# -----------------------------------------------------------------------------
+# Timing exceptions and clock arrival spread of the final layout
+# -----------------------------------------------------------------------------
+
+# Each exception's endpoints in every mode, and the largest spread of mean
+# clock arrivals with its parts (FMUX constraints and timing exceptions).
+exception-report:
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	$(OPENROAD) scripts/exception_report.tcl 2>&1 | tee $(BUILD)/logs/exception_report.log
+
+skew-breakdown:
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	$(OPENROAD) scripts/skew_breakdown.tcl 2>&1 | tee $(BUILD)/logs/skew_breakdown.log
+
+# bad constraints and missing inputs, each of which must fail; about 25
+# minutes on a final database
+test-timing-reports:
+	FMUX_LEVEL=$(LEVEL) FMUX_BUILD=$(BUILD) TIMING_CASES=$(BUILD)/timing_cases tests/timing/run.sh
 
 # -----------------------------------------------------------------------------
 # Power and static IR drop of the test modes
