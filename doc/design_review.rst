@@ -203,3 +203,78 @@ A6   1_synth.v held 94,033 cells, 41,734 of them      minor    Synthesis maps wi
 
 The 2,304 buffers that ABC still writes into 1_synth.v are removed at the
 floorplan; their cause in the mapping script was not found.
+
+7 Review of the four-channel derivative
+=======================================
+
+The plan for the derivative fmux4 (FMUX specification, section 14) was read
+against the statement of work, the specification, run r15's record and the
+project's constraints, flow and checks. The findings below changed the
+plan.
+
+==== ================================================ ======== ============================================= ==========================
+ID   Failing case                                     Severity Fix                                           Test or run
+==== ================================================ ======== ============================================= ==========================
+D1   28 chains at four channels hold about 370 flops  serious  Chains planned from fmux4's own flop counts.  floorplan check and shift
+     each, over the limit of 300                               The plan's 36 (1, 14, 7, 14) came from        simulation of the placed
+                                                               release 1.0's 9,996 flops; release 1.1's      design in CI (both
+                                                               RTL has 4,317 scanned clk_cell flops, so      levels); shift simulation
+                                                               fmux4 has 37 chains (1, 15, 7, 14) of at      of the final netlist not
+                                                               most 288 flops                                yet run
+D2   No module fmux4 existed, and a wrapper would     serious  rtl/levels/fmux4.v, written by                CI's flow through global
+     prefix every instance path, so the SDC's                  scripts/make_level_top from rtl/fmux.v with   placement at fmux4 (the
+     controller cells, the stitcher's match and the            only two defaults changed (CI checks that it  placement check fails on
+     macro names would match nothing                           is current); the testbench takes the level    a constraint that matches
+                                                               from a header among fmux4's bench files       nothing); signoff's design
+                                                                                                             and bench checks at fmux4
+D3   A core sized at 52% of the floorplan area ends   serious  Release 1.0's method with half of r15's       layout check at the
+     near 55.4%, and the layout check, pin spans               growth: die 2752.80 x 2063.88 um, 50.4% at    floorplan (50.4%, run
+     and north sample span held fmux's numbers                 the floorplan; per-level outline, pins and    r16); final layout not yet
+                                                               stated figures in every check                 run; clock report at the
+                                                                                                             clock tree stage (run r16)
+D4   Nothing bounded fmux4's die                      minor    Goal die_area_um2 at most 5,800,000 in the    signoff's goals in the
+                                                               locked limits; the derived die is 5,681,449   release run (not yet run)
+                                                               um2
+D5   A change to a shared flow script could break     serious  Both levels' flows through global placement   CI on every landing;
+     fmux unseen                                               in CI side by side; fmux's databases          checksums of fmux's
+                                                               compared with run r15's by SHA-256            databases to 4_cts.odb
+                                                                                                             (run r16)
+==== ================================================ ======== ============================================= ==========================
+
+8 Release 1.1 findings
+======================
+
+Run r15 left the findings below, which release 1.2 addresses.
+
+==== ================================================ ======== ============================================= ==========================
+ID   Failing case                                     Severity Fix                                           Test or run
+==== ================================================ ======== ============================================= ==========================
+B1   33,980 excepted endpoints of 77,428 timed, and   minor    FMUX constraints and timing exceptions,       ``make exception-report``
+     no document accounted for them                            section 2: each exception with its reason     on r15's build
+                                                               and endpoint count in each mode, and no
+                                                               clk_samp or clk_cell register-to-register
+                                                               path under the port or scan bounds
+B2   signoff's 0.96 ns skew against the clock         minor    The figure is the largest spread of mean      ``make skew-breakdown``
+     report's 0.449 ns, not broken down                        clock arrivals over all registers, tclk in    on r15's build; fmux4 not
+                                                               shift across the four domains; breakdown in   yet run
+                                                               FMUX constraints and timing exceptions,
+                                                               section 3
+B3   The placement repair's 1.1 ns margin was not     minor    Derived from r15's placed-to-routed slack     not yet changed: the flow
+     derived                                                   losses: largest loss 1.171 ns at global       keeps 1.1 ns at both
+                                                               route, so 1.25 ns (FMUX constraints and       levels until both are
+                                                               timing exceptions, section 4)                 rebuilt
+B4   ABC writes 2,304 buffers into 1_synth.v          minor    Cause recorded: the stock area script's       ``make abc-buffers``,
+                                                               buffering step (877 fanout trees at fmux4)    run r16
+                                                               and Yosys's port buffers; the flow has no
+                                                               setting to leave it out, and the floorplan
+                                                               removes them
+B5   The conformance test loaded only the recorded    minor    One RTL run loads the full 32K PP7 lists      ``make conformance`` at
+     positions into the RTL                                    (180 and 182 positions) and the 288 32K       both levels;
+                                                               reserved carriers and compares every carrier  ``make test-conformance-
+                                                               word with the model over whole symbols        bad-load``
+B6   Mutant survivors 15 and 22 are caught only by    minor    Not fixed: signoff's bench may not reach      idle check and its two
+     the idle check                                            inside the design, and its mutant runs use a  fault cases, at both
+                                                               flattened netlist without internal names, so  levels
+                                                               no assertion of the bench can see either;
+                                                               neither changes a port
+==== ================================================ ======== ============================================= ==========================

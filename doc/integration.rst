@@ -424,3 +424,63 @@ from its tie net and wires them to the logic. The layout check counts
 complete, tied groups and fails when the grid is not whole, so a change
 that uses spares must say which groups it took.
 
+
+13 Four-channel level fmux4
+===========================
+
+fmux4 is the same block with four channels, eight SRAM macros and 37 scan
+chains, top module ``fmux4`` (FMUX specification, section 14). Its ports
+are fmux's, with the buses that carry one bit or one sample for each
+channel four channels wide, and its views are named views/fmux4_*. The
+outline is a 4:3 rectangle of 2752.80 by 2063.88 um around a core of
+2672.16 by 2003.40 um. The ports that differ from fmux are listed below.
+
+=============== ===== ==============================================
+Port            Width Change
+=============== ===== ==============================================
+cell_ready      4     channel 3 added
+ifft_car_ready  4     channel 3 added
+ifft_smp_ready  4     channel 3 added
+up_data         128   channel 3 in bits 127:96, I low
+scan_in         37    chains 28 to 36 added
+scan_out        37    chains 28 to 36 added
+=============== ===== ==============================================
+
+ifft_car_chan, ifft_smp_chan and cell_chan keep their two bits, which now
+take all four values. Channel 3's registers are the channel block at
+0x1C0 to 0x1E8 (FMUX interface document, section 4.1), and the CTRL
+register's enable is four bits wide.
+
+The pins lie on the same edges and in the same order as fmux's. The table
+below gives their numbers and spans in the placed design of run r16, on
+which the final layout keeps them.
+
+======= ======= ========================================================== ==================
+Edge    Numbers Ports                                                      Span (um)
+======= ======= ========================================================== ==================
+South   1-9     clk_samp, clk_cell, tclk, pclk, rst_samp_n, rst_cell_n,    x 45.60-126.24
+                presetn, test_mode, scan_en
+South   10-45   scan_in[k] and scan_out[k] of chains 0 to 17, in pairs     x 165.12-1135.68
+South   46-127  apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata,  x 1172.16-1580.64
+                apb_prdata, apb_pready, apb_pslverr, sfn_strobe
+South   128-165 scan_in[k] and scan_out[k] of chains 18 to 36, in pairs    x 1617.60-2698.08
+East    1-129   up_valid, up_data (channel k in bits 32k+31:32k)           y 34.44-1078.56
+North   1-39    ifft_car_valid, ifft_car_chan, ifft_car_data,              x 99.36-1512.96
+                ifft_car_ready (above the symbol buffers)
+North   40-80   ifft_smp_valid, ifft_smp_first, ifft_smp_p1,               x 1769.76-2661.12
+                ifft_smp_chan, ifft_smp_data, ifft_smp_ready (above both
+                P1 buffer columns)
+West    1-38    cell_valid, cell_first, cell_type, cell_chan, cell_data,   y 44.10-1068.90
+                cell_ready
+======= ======= ========================================================== ==================
+
+The supply grid, the test scheme, the constraints and the port budgets are
+fmux's. The spare cells stand on a grid of 14 columns in 4 rows below the
+macros and one row in the north channel, 70 groups and 560 cells.
+
+fmux4 is not signed off. Its clock insertion, power and IR drop, and its
+timing views are those of its final layout, which the release note of
+release 1.2 gives once signoff has passed on it. At the clock tree stage
+of run r16 the worst insertion was 3.407 ns (clk_samp, slow corner, with
+the placement estimate), and the IFFT and the upconverter should expect
+about 3.3 ns on the same pads until the final figure is known.

@@ -9,9 +9,10 @@ FMUX interface
 1 Ports
 =======
 
-The ports are listed below by edge. C is the parameter CHANNELS (3) and
-N the number of scan chains (28). A word whose channel field is C or more
-has no ready bit and is never taken.
+The ports are listed below by edge. C is the parameter CHANNELS (3 in
+fmux, 4 in fmux4) and N the number of scan chains (28 in fmux, 37 in
+fmux4). A word whose channel field is C or more has no ready bit and is
+never taken.
 
 =================== ===== ======= ======== ===================================================
 Port                Dir   Width   Clock    Function

@@ -20,7 +20,8 @@ sample every 12 clk_samp cycles, and all channels deliver on the same cycle.
 
 The channel count is the top parameter ``CHANNELS`` (3 or 4). The value in
 force is 3, the value whose cell count lies nearest the estimate of 31,000
-(section 11.5).
+(section 11.5). The derivative ``fmux4`` is the same block at four channels
+on an outline of its own (section 14).
 
 Each channel owns two SRAM macros, six in all. The symbol buffer (two-port, 1024 x 32)
 holds the carrier ring that joins the clk_cell and clk_samp domains, and the
@@ -738,3 +739,135 @@ follow the DVB-T2 standard (section 4 and section 6), because the
 comparison recorded in the design review found them different. No other
 unit's function changed. The RTL is frozen again at the commit that
 completes that change, which the release note of release 1.1 names.
+
+14 Four-channel derivative fmux4
+================================
+
+14.1 Level
+----------
+
+``fmux4`` is the same block with four channels and eight SRAM macros. Its
+top module ``fmux4`` (rtl/levels/fmux4.v) is written by
+scripts/make_level_top from ``fmux`` with only the defaults of two
+parameters changed, so every instance path below the top is fmux's and the
+constraints, the flow and the checks serve both levels. The change is
+parameter-only against the RTL freeze (section 13): no unit's function
+changes. fmux stays as released in release 1.1.
+
+============= ======== ========= =================================================
+Parameter     fmux     fmux4     Effect
+============= ======== ========= =================================================
+CHANNELS      3        4         cell_ready, ifft_car_ready, ifft_smp_ready widen
+                                 to 4 bits, up_data to 128, a fourth set of
+                                 channel registers (FMUX interface document)
+SCAN_CHAINS   28       37        scan_in and scan_out widen to 37 bits
+============= ======== ========= =================================================
+
+The flow takes the level as ``LEVEL`` (make) and builds fmux4 in
+build/fmux4. Its numbers are in flow/levels/fmux4.tcl.
+
+14.2 Outline
+------------
+
+The outline follows release 1.0's method (section 11.4): the core holds the
+standard cells at the floorplan, with half the growth that the clock tree,
+the repairs and the ECO add later, and the macros, at 52% utilization. The
+growth is taken from fmux's release run r15, where the cells grew by 15.9%
+from the floorplan to the final layout. The figures of fmux4's first
+synthesis (run r16) are listed below.
+
+============================================ ==================
+Item                                         Value
+============================================ ==================
+Standard cells at the floorplan, scan size   1,081,402 um2
+Macros, four of each kind                    1,617,400 um2
+Core area, (1,081,402 x 1.0795 + 1,617,400)  5,355,334 um2
+/ 0.52
+Core, 4:3, on the cells' grid                2672.16 x 2003.40 um
+Die, margins of 40.32 and 30.24 um           2752.80 x 2063.88 um
+Die area                                     5,681,449 um2
+Utilization at the floorplan                 50.4%
+Utilization expected in the final layout     53.6%
+============================================ ==================
+
+The die area lies below the specification's limit of 5,800,000 um2. The
+numbers are then fixed, and the layout check holds utilization within 2
+points of 52% at the floorplan and in the final layout.
+
+14.3 Floorplan
+--------------
+
+The floorplan is fmux's with four macros in each row. The top row holds
+channels 0 and 1 and is flipped, so its pins face the north channel. The
+second row holds channels 2 and 3, unflipped. Each row has the symbol
+buffers in the west and the P1 buffers in the east, 80 um apart within a
+kind and 227 um apart between the kinds, and that wider gap is where the
+north clock trunk crosses the rows. The logic band below the rows is
+1,052 um high.
+
+============================ =====================================================
+Item                         Value (um)
+============================ =====================================================
+Die                          0, 0 to 2752.80, 2063.88
+Core                         40.32, 30.24 to 2712.48, 2033.64
+Symbol buffers 0 and 1       origin 80.64, 1527.96 and 846.24, 1527.96, flipped (MX)
+P1 buffers 0 and 1           origin 1758.72, 1577.10 and 2255.52, 1577.10, flipped
+Symbol buffers 2 and 3       origin 80.64, 1122.66 and 846.24, 1122.66, unflipped (R0)
+P1 buffers 2 and 3           origin 1758.72, 1122.66 and 2255.52, 1122.66, unflipped
+North carrier pins           x 80.64 to 1531.73, over the symbol buffers
+North sample pins            x 1758.72 to 2672.16, over both P1 buffer columns
+East and west pins           y 30.24 to 1082.66
+South clock and reset pins   x 40.32 to 131.04
+South APB pins               x 1169.76 to 1583.04
+South scan pins              x 151.04 to 1149.76 and 1603.04 to 2712.48
+Spare groups                 14 columns by 4 rows and one row in the north channel
+============================ =====================================================
+
+Placement and global route of run r16 showed no overflow and no starved
+channel, so the P1 buffers stay in the rows rather than in an east column.
+
+14.4 Scan
+---------
+
+The chains are planned from fmux4's own flop counts, at most 300 flops a
+chain, with chains never mixing domains. Release 1.1's RTL has 10,224 flops
+at four channels, more than the 9,996 of release 1.0 from which a plan of
+36 chains (1, 14, 7, 14) was first made, so clk_cell needs a fifteenth
+chain.
+
+========== ====== ====== ==============
+Domain     Flops  Chains Flops a chain
+========== ====== ====== ==============
+tclk       3      1      3
+clk_cell   4,317  15     287 to 288
+pclk       1,898  7      271 to 272
+clk_samp   3,979  14     284 to 285
+========== ====== ====== ==============
+
+The scan pins are spread along the south edge, chains 0 to 17 west of the
+APB pins and 18 to 36 east of them.
+
+14.5 Clock tree
+---------------
+
+fmux4's logic band is 2,672 um wide, and its farthest sinks lie about
+4.3 mm (Manhattan) from the controllers at the southwest corner, against
+3.6 mm in fmux. One trunk to the middle of each domain's flops and one
+tree over all of them, fmux's design, gave 3.653 ns of insertion and
+0.797 ns of clk_samp skew at the clock tree stage (run r16), because the
+tree builder's levels and repeaters, at about 0.2 ns each, carried the
+clock across most of the band.
+
+fmux4's fast domains therefore cut their flops into regions of equal flop
+count, four columns for clk_samp and two by two for clk_cell, and every
+group of a domain gets a trunk of its own, repeated every 500 um from one
+buffer beside the controller's gate: each region's root at its flops'
+centroid, the channel clock gates, the lower row's SRAM clock pins, and
+the north channel. The north channel's sinks are split at the widest gap
+between the macro columns into a west and an east group, and each trunk
+crosses the macro rows in one unbuffered hop at its root's x, since no
+cell can stand in the rows or their halos. That is eight groups a domain
+at most, the kit's fanout limit on the first trunk buffer. The groups are
+then balanced to the latest one with delay cells in front of their roots,
+as in fmux. pclk, which has no skew limit, keeps one tree.
+
