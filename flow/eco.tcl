@@ -108,7 +108,8 @@ if {$eco_electrical} {
     # corner's extraction, and each buffer or inverter among them over 0.88
     # of its own limit (300 fF per unit of drive) is sized up. Any other
     # driver in the list, such as a flop whose scan connection crosses the
-    # core, gets a buffer beside it for its loads beyond 50 um.
+    # core or an input port whose buffer stands far from its pin, gets a
+    # buffer beside it for its loads beyond 50 um.
     set cap_sizes {1 2 4 8 16}
     set split {}
     set_max_capacitance 0.264 [current_design]
@@ -119,9 +120,14 @@ if {$eco_electrical} {
             if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name load]} {
                 continue
             }
-            set pin    [get_pins [string map {[ \\[ ] \\]} $name]]
-            set inst   [get_cells -of_objects $pin]
-            set master [get_property $inst ref_name]
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+            if {[llength $pin]} {
+                set inst   [get_cells -of_objects $pin]
+                set master [get_property $inst ref_name]
+            } else {
+                set pin    [get_ports [string map {[ \\[ ] \\]} $name]]
+                set master port
+            }
             if {![regexp {^(sg13g2_(?:buf|inv))_([0-9]+)$} $master -> family size]} {
 
                 # the old net keeps its extracted wire until it is routed
@@ -131,7 +137,13 @@ if {$eco_electrical} {
                 dict set split $name 1
                 set net [get_nets -of_objects $pin]
                 set sinks [get_pins -of_objects $net -filter "direction==input"]
-                lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+                if {$master eq "port"} {
+                    set box [[[ord::get_db_block] findBTerm [get_full_name $pin]] getBBox]
+                    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                } else {
+                    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+                }
                 set far {}
                 foreach sink $sinks {
                     lassign [[sta::sta_to_db_pin $sink] getAvgXY] found sink_x sink_y
@@ -169,7 +181,7 @@ if {$eco_electrical} {
     # the P1 buffers' enables and addresses come from the sample path's
     # scheduler, up to 350 um away. Each SRAM input over 90% of its limit on
     # the extraction gets its driver sized up, or a buffer beside the pin
-    # where the driver is not a buffer or inverter.
+    # where the driver is not a buffer or inverter, or is not a cell's pin.
     set sram_slew [expr {0.9 * 0.5952}]
     for {set round 0} {$round < 4} {incr round} {
         set resized 0
@@ -183,9 +195,12 @@ if {$eco_electrical} {
                     continue
                 }
                 set name   [get_full_name $pin]
-                set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-                set inst   [get_cells -of_objects $driver]
-                set master [get_property $inst ref_name]
+                set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+                set master port
+                if {[llength $driver] == 1} {
+                    set inst   [get_cells -of_objects $driver]
+                    set master [get_property $inst ref_name]
+                }
                 if {[regexp {^(sg13g2_(?:buf|inv))_([0-9]+)$} $master -> family size]} {
                     set step [lsearch $cap_sizes $size]
                     if {$step < 0 || $step == [llength $cap_sizes] - 1} {

@@ -11,6 +11,9 @@ mapper follows the DVB-T2 pilot and P1 rules, is signed off: run r15, one
 uninterrupted `make release` of commit 9dfee36 from a clean checkout, ended
 SIGNOFF PASS in every mode and corner (FMUX release notes, release 1.1).
 Release 1.0 (commit 5f62f1b, run r12) stays buildable from its commit.
+Release 1.2, in preparation, adds the four-channel level `fmux4` with
+eight SRAM macros on an outline of its own. It is not yet signed off
+(section Status below).
 
 ![Placed layout](doc/layout.png)
 
@@ -50,9 +53,11 @@ in its release note.
 | Mutants caught | 85% of 30, and 70% of 20 in control | 93.3% and 100% (survivors 15 and 22 caught by the idle check) | r15 | 9dfee36 |
 | DVB-T2 conformance (own test) | the standard's pilot and P1 rules | 32 of 32 facts on the model and the RTL | - | 63dc4a9 |
 
-The skew figure of signoff's own clocks check (0.96 ns in r15) is the spread that
-the timer's skew report gives across related register pairs, not the spread
-of arrivals in one domain, which the project's clock report measures.
+The skew figure of signoff's clocks check (0.96 ns in r15) is the largest
+spread of mean clock arrivals over all registers, which lies in shift mode
+between the pclk and clk_samp domains on tclk. The skew limit applies within
+each fast domain, where the project's clock report measures it (FMUX
+constraints and timing exceptions, section 6).
 The runs are listed in runs/index.rst.
 
 ## Tools
@@ -68,16 +73,28 @@ The test command is
 
     make ci
 
-It runs the model and table tests, the clock-controller acceptance
-simulation, the four-state reset check, the idle-channel check (the
-testbench's disable and workload runs with a checker on the channels'
-clk_samp gates and arithmetic requests), signoff's lock, design, bench,
-coverage and mutant checks, and the flow through global placement with the placement
-and floorplan checks and `signoff run --early`. Other targets:
+It runs the model and table tests, the check that rtl/levels/fmux4.v is
+what scripts/make_level_top writes from rtl/fmux.v, the conformance test,
+the clock-controller acceptance simulation, the four-state reset check and
+its bad case, the idle-channel check (the testbench's disable and workload
+runs with a checker on the channels' clk_samp gates and arithmetic
+requests), signoff's lock, design, bench, coverage and mutant checks at
+fmux and its lock, design and bench checks at fmux4, and both levels'
+flows through global placement side by side, each with the placement and
+floorplan checks, the checks run against the other level's figures, the
+shift simulation of the placed chains and `signoff run --early`.
+
+CI leaves to the release run: fmux4's coverage, mutants and gate-level
+runs, every stage after global placement, the project's checks on the
+final layouts, signoff's whole run and the hand-off views.
+
+Every target takes `LEVEL=fmux` (the default) or `LEVEL=fmux4` and builds
+in build/LEVEL. Other targets:
 
 | Target | Result |
 |---|---|
-| `make synth` | synthesized netlist, build/fmux/1_synth.v |
+| `make synth` | synthesized netlist, build/LEVEL/1_synth.v |
+| `make abc-buffers` | the synthesized netlist's buffers traced to the nets they serve |
 | `make place` | placed database with stitched scan chains, reports and picture |
 | `make occ-sim` | controller acceptance simulation |
 | `make reset-xcheck` | four-state reset simulation |
@@ -93,8 +110,10 @@ and floorplan checks and `signoff run --early`. Other targets:
 | `make occ-sim-final` | controller acceptance simulation on the final netlist |
 | `make clock-report` | insertion and skew at every corner and mode |
 | `make signoff` | every stage, the project's checks and signoff's whole run |
-| `make release` | every stage from a clean checkout, the project's checks, signoff with `--release`, signoff's whole DRC deck, worst paths and test-mode power beside it, then the `--record` run, with a summary in build/fmux/release_summary.txt |
-| `make conformance` | DVB-T2 conformance test on the model and the RTL (`make test-conformance-1.0` shows release 1.0 failing it) |
+| `make release` | every stage from a clean checkout, the project's checks, signoff with `--release`, signoff's whole DRC deck, worst paths and test-mode power beside it, then the `--record` run, with a summary in build/LEVEL/release_summary.txt |
+| `make conformance` | DVB-T2 conformance test on the model and the RTL (`make test-conformance-1.0` shows release 1.0 failing it, `make test-conformance-bad-load` a wrong table load) |
+| `make exception-report` | every timing exception with its endpoint count in each mode, on a final database |
+| `make skew-breakdown` | the largest spread of mean clock arrivals and its parts, on a final database |
 | `make worst-paths` | the three worst setup paths (slow) and hold paths (fast) of every mode, with what limits each |
 | `make power-modes` | power and static IR drop in shift and capture with a stated activity |
 
