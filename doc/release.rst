@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. release.rst            Release notes of the FMUX, releases 1.1 and 1.0
+.. release.rst            Release notes of the FMUX, releases 1.0 to 1.2
 .. ----------------------------------------------------------------------------
 
 ============================
@@ -8,7 +8,31 @@ FMUX release notes
 
 Release 1.1 is the signed-off release, run r15 of commit 9dfee36. Release
 1.0, run r12 at commit bfbfe0f, stays buildable from commit 5f62f1b. Its
-note follows the one of release 1.1.
+note follows the one of release 1.1. Release 1.2 is in preparation and is
+not released.
+
+Release 1.2, in preparation
+===========================
+
+Release 1.2 adds the four-channel level fmux4 (FMUX specification, section
+14) beside fmux, which stays as released in release 1.1. It is not signed
+off, and no view of fmux4 is handed over yet.
+
+========================= ==================================================
+Item                      State
+========================= ==================================================
+fmux                      release 1.1, unchanged; databases to 5_2_fill.odb
+                          with run r15's checksums (run r16)
+fmux4 level and outline   rtl/levels/fmux4.v, die 2752.80 x 2063.88 um,
+                          37 scan chains
+fmux4 sources             signoff's lock, design, bench, coverage and mutant
+                          checks pass; conformance 39 of 39 facts
+fmux4 layout              routed with 0 violations in run r16; ECO, final
+                          layout and signoff's whole run not yet done
+Findings                  design review, sections 7 and 8
+========================= ==================================================
+
+The open items of both levels are listed in the README.
 
 Release 1.1
 ===========

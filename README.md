@@ -21,7 +21,7 @@ The picture is the routed design of run r15.
 
 ## Targets and results
 
-The table compares the specification's targets with the figures of run
+The table compares the specification's targets with fmux's figures of run
 r15 (`make release` of commit 9dfee36 from a clean checkout), as signoff
 measured them with parasitics extracted from the final layout, unless the
 table names the project's own script. Release 1.0's figures (run r12) are
@@ -122,6 +122,37 @@ A stage reruns only when the content of its inputs changes.
 
 ## Status
 
+### fmux4
+
+fmux4 is not signed off. Its level, outline, floorplan, scan plan, clock
+tree design, testbench cases and views are in place, and both levels' sources
+and flows through global placement pass in CI. Run r16 took it from its
+first synthesis to a routed layout and into the ECO rounds. The figures so
+far are listed below, each with the stage that measured it (run record r16).
+
+| Target | Specification | fmux4, run r16 | Stage |
+|---|---|---|---|
+| Cell count | at most 62,000 | 58,973 in the synthesized netlist, 55,989 logic, 10,224 registers, 2,982 ABC buffers | synthesis |
+| Outline | 4:3, die at most 5,800,000 um2 | die 2752.80 x 2063.88 um (5,681,449 um2), core 2672.16 x 2003.40 um | floorplan |
+| Utilization | 52%, within 2 points | 50.4% at the floorplan, 53.77% after routing | layout check, route |
+| Scan chains | at most 300 flops | 37 chains: 3 capture enables, then 271 to 288 | placement |
+| Clock insertion | at most 3.5 ns | 3.407 ns at the clock tree stage (estimate), 3.177 ns on the routed extraction, slow corner | clock report |
+| Skew in each fast domain | at most 0.6 ns | clk_samp 0.546 ns, clk_cell 0.658 ns on the routed extraction, before the ECO's clock balance | clock report |
+| Setup | met | +0.07 ns at global route after repair | global route |
+| Routing | clean | 0 router violations, 0 antenna violations | detailed route |
+| Bench at four channels | every test, interval 12 and 12, SFN latency at most 12 | 12 of 12 runs, 12 and 12, 4 cycles; 98.39% lines, 98.95% branches | signoff bench, coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30) and 95% (19 of 20) | signoff mutants |
+| DVB-T2 conformance | the standard's pilot and P1 rules | 39 of 39 facts on the RTL, the fourth channel included | conformance |
+
+Not yet run on fmux4: the ECO to closure, the final database and GDS,
+signoff's whole run, the project's checks on the final layout, the
+hand-off views, power and IR drop, and the release run. fmux's databases
+of this commit have run r15's checksums from synthesis to 5_2_fill.odb,
+the input of detailed routing. The later stages' scripts differ from r15's
+only where fmux4's ECO needed a guard that fmux's layout does not reach.
+
+### fmux
+
 Release 1.1 is signed off. Run r15 is `make release` on a clean clone of
 commit 9dfee36, started once and not touched: every stage, the project's
 checks, signoff with `--release` (SIGNOFF PASS, lock included), signoff's
@@ -137,26 +168,46 @@ extended-carrier band, the K_EXT offsets and the order of the scattered and
 continual pilots follow the DVB-T2 standard, as the specification's section
 4.6 sets out. The standard's clause text was not available here, so the
 rules follow a public implementation of it and its tabulated cell counts.
-`make conformance` checks 32 recorded facts on the model and the RTL, and
-`make test-conformance-1.0` shows release 1.0's RTL missing 26 of them. The
+`make conformance` now checks 38 recorded facts on the model and 39 on the
+RTL, and `make test-conformance-1.0` shows release 1.0's RTL missing 32 of
+them (26 of the 32 facts of release 1.1's test). The
 outline, macro places and pin spans are release 1.0's, and 55 groups of
 spare cells stand on a grid for metal-only changes. The abstract, the pin
 order and the constraint views are unchanged; the nine timing models are
 new.
 
-Open items, also in the release note:
+### Open items
+
+The items below are open at one or both levels.
 
 - The router does not avoid Via1 to Via4 cuts of different nets at the
   minimum spacing, which the kit's Magic input rules, read by signoff's
   LVS, merge into a short (run r13). r14 and r15 hold none;
   `make lvs-via-merge` tells such a short from a drawn one.
-- ABC still writes 2,304 buffers into the synthesized netlist, which the
-  floorplan removes.
-- The conformance test loads only the recorded continual-pilot and
-  reserved-carrier positions into the RTL; the full 8K and 32K lists are
-  checked on the model.
-- Signoff's mutant check counts survivors 15 and 22, which change nothing
-  at the ports; the idle check catches both from internal nets.
+- ABC writes 2,304 buffers (fmux) and 2,982 (fmux4) into the synthesized
+  netlist. They come from the buffering step of the flow's stock ABC
+  script and from Yosys's port buffers, which the flow offers no setting to
+  leave out, and the floorplan removes them (`make abc-buffers`).
+- The conformance test loads the full 32K lists into the RTL. The 8K lists
+  are partial (5 of 72 reserved carriers, no continual-pilot list), and
+  the 470 typed-in positions come from a public implementation of the
+  standard, not from its text.
+- Signoff's mutant check counts survivors 15 and 22 at fmux (16 and 22 at
+  fmux4), which change nothing at the ports; the idle check catches both
+  from internal nets. Signoff's bench may not reach inside the design, so
+  no bench assertion can. fmux4 also keeps survivors 18 (a lost reset on a
+  P1 buffer read register of channel 3) and 92 (an always-true term of
+  channel 3's mapper clock gate enable) without a better test yet.
+- The placement repair keeps its 1.1 ns setup margin at both levels. r15's
+  losses from placement to global route derive 1.25 ns (FMUX constraints
+  and timing exceptions, section 7), which takes effect when both levels
+  are rebuilt.
+- fmux4 has 37 scan chains, not the 36 first planned, since release 1.1's
+  RTL has 4,317 scanned clk_cell flops at four channels.
+- fmux4's clock tree came out at 3.407 ns at the clock tree stage, above
+  the 3.3 ns at which the plan asks for a redesign before routing, after
+  two redesigns (3.653 ns and 3.527 ns before). The routed extraction gave
+  3.177 ns.
 
-The block has one level of hierarchy, so flat timing across partitions
-does not apply.
+Each level is one flat block, so flat timing across partitions does not
+apply.
