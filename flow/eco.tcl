@@ -108,8 +108,7 @@ if {$eco_electrical} {
     # corner's extraction, and each buffer or inverter among them over 0.88
     # of its own limit (300 fF per unit of drive) is sized up. Any other
     # driver in the list, such as a flop whose scan connection crosses the
-    # core or an input port whose buffer stands far from its pin, gets a
-    # buffer beside it for its loads beyond 50 um.
+    # core, gets a buffer beside it for its loads beyond 50 um.
     set cap_sizes {1 2 4 8 16}
     set split {}
     set_max_capacitance 0.264 [current_design]
@@ -120,14 +119,15 @@ if {$eco_electrical} {
             if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name load]} {
                 continue
             }
+            # An input port has no cell to size or split here; signoff's
+            # electrical check judges its load with the port's driving cell.
             set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-            if {[llength $pin]} {
-                set inst   [get_cells -of_objects $pin]
-                set master [get_property $inst ref_name]
-            } else {
-                set pin    [get_ports [string map {[ \\[ ] \\]} $name]]
-                set master port
+            if {![llength $pin]} {
+                puts [format "Capacitance: port %s %.3f pF, left as it is" $name $load]
+                continue
             }
+            set inst   [get_cells -of_objects $pin]
+            set master [get_property $inst ref_name]
             if {![regexp {^(sg13g2_(?:buf|inv))_([0-9]+)$} $master -> family size]} {
 
                 # the old net keeps its extracted wire until it is routed
@@ -137,13 +137,7 @@ if {$eco_electrical} {
                 dict set split $name 1
                 set net [get_nets -of_objects $pin]
                 set sinks [get_pins -of_objects $net -filter "direction==input"]
-                if {$master eq "port"} {
-                    set box [[[ord::get_db_block] findBTerm [get_full_name $pin]] getBBox]
-                    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-                    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-                } else {
-                    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-                }
+                lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
                 set far {}
                 foreach sink $sinks {
                     lassign [[sta::sta_to_db_pin $sink] getAvgXY] found sink_x sink_y
