@@ -134,17 +134,19 @@ far are listed below, each with the stage that measured it (run record r16).
 |---|---|---|---|
 | Cell count | at most 62,000 | 58,973 in the synthesized netlist, 55,989 logic, 10,224 registers, 2,982 ABC buffers | synthesis |
 | Outline | 4:3, die at most 5,800,000 um2 | die 2752.80 x 2063.88 um (5,681,449 um2), core 2672.16 x 2003.40 um | floorplan |
-| Utilization | 52%, within 2 points | 50.4% at the floorplan, 53.77% after routing | layout check, route |
+| Utilization | 52%, within 2 points | 50.4% at the floorplan, 53.84% after the third ECO round | layout check, ECO |
 | Scan chains | at most 300 flops | 37 chains: 3 capture enables, then 271 to 288 | placement |
-| Clock insertion | at most 3.5 ns | 3.407 ns at the clock tree stage (estimate), 3.177 ns on the routed extraction, slow corner | clock report |
-| Skew in each fast domain | at most 0.6 ns | clk_samp 0.546 ns, clk_cell 0.658 ns on the routed extraction, before the ECO's clock balance | clock report |
-| Setup | met | +0.07 ns at global route after repair | global route |
+| Clock insertion | at most 3.5 ns | 3.407 ns at the clock tree stage (estimate), 3.143 ns after the first ECO round, slow corner | clock report |
+| Skew in each fast domain | at most 0.6 ns | clk_samp 0.382 ns, clk_cell 0.380 ns after the first ECO round (0.546 and 0.658 ns before its clock balance), slow corner | clock report |
+| Setup | met | +0.07 ns at global route after repair; +0.25 ns (func) and +3.22 ns (shift) on the routed extractions | global route, ECO |
+| Hold | met | repaired to +0.05 ns in each ECO round; not yet judged by signoff | ECO |
 | Routing | clean | 0 router violations, 0 antenna violations | detailed route |
 | Bench at four channels | every test, interval 12 and 12, SFN latency at most 12 | 12 of 12 runs, 12 and 12, 4 cycles; 98.39% lines, 98.95% branches | signoff bench, coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30) and 95% (19 of 20) | signoff mutants |
 | DVB-T2 conformance | the standard's pilot and P1 rules | 39 of 39 facts on the RTL, the fourth channel included | conformance |
 
-Not yet run on fmux4: the ECO to closure, the final database and GDS,
+Not yet run on fmux4: the last ECO round and the ECO's closing check, the
+final database and GDS,
 signoff's whole run, the project's checks on the final layout, the
 hand-off views, power and IR drop, and the release run. fmux's databases
 of this commit have run r15's checksums from synthesis to 5_2_fill.odb,
@@ -207,7 +209,7 @@ The items below are open at one or both levels.
 - fmux4's clock tree came out at 3.407 ns at the clock tree stage, above
   the 3.3 ns at which the plan asks for a redesign before routing, after
   two redesigns (3.653 ns and 3.527 ns before). The routed extraction gave
-  3.177 ns.
+  3.177 ns, and 3.143 ns after the first ECO round.
 
 Each level is one flat block, so flat timing across partitions does not
 apply.
