@@ -16,7 +16,8 @@ specification, section 14) in an empty build folder, with ``make synth``,
 was derived from the first synthesis and fixed before the placement that
 is recorded here. Three clock tree designs were built on the same placed
 database and measured with the clock report before routing. It is a
-development run on a working tree between commits.
+development run on a working tree between commits, and it ended in the
+fourth ECO round (section 7). The flow that ran is that of commit 3b2c274.
 
 In the same working tree fmux was rebuilt through the clock tree, and its
 databases 1_synth.odb to 4_cts.odb have the SHA-256 sums of run r15's, so
