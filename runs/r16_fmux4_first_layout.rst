@@ -19,8 +19,9 @@ database and measured with the clock report before routing. It is a
 development run on a working tree between commits, and it ended in the
 fourth ECO round (section 7). The flow that ran is that of commit 3b2c274.
 
-In the same working tree fmux was rebuilt through the clock tree, and its
-databases 1_synth.odb to 4_cts.odb have the SHA-256 sums of run r15's, so
+In the same working tree fmux was rebuilt through the fill before detailed
+routing, and its databases 1_synth.odb to 5_2_fill.odb have the SHA-256
+sums of run r15's, so
 the changes that make the flow take the level leave fmux as released.
 
 2 Synthesis and outline
