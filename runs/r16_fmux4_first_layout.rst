@@ -21,8 +21,8 @@ fourth ECO round (section 7). The flow that ran is that of commit 3b2c274.
 
 In the same working tree fmux was rebuilt through the fill before detailed
 routing, and its databases 1_synth.odb to 5_2_fill.odb have the SHA-256
-sums of run r15's, so
-the changes that make the flow take the level leave fmux as released.
+sums of run r15's, so the changes that make the flow take the level leave
+fmux as released up to there.
 
 2 Synthesis and outline
 =======================
