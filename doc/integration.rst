@@ -139,9 +139,11 @@ rst_samp_n, rst_cell_n and presetn are active low and asynchronous. Each
 resets one functional domain and is synchronized in that domain on
 assertion and on release. Each must be held low for at least 500 ns with
 all clocks running, which covers 12 pclk cycles and at least 50 cycles of
-each fast clock. The three resets may be driven together or apart, and
-what a reset of one domain alone does is given in the FMUX interface
-document, section 5. In test mode the synchronizers are bypassed and the
+each fast clock. The three resets may be driven together or apart, and at
+any time relative to sfn_strobe and to APB accesses. What a reset of one
+domain alone does, at the APB port too, is given in the FMUX interface
+document, section 5, and how a strobe that is high as rst_samp_n ends is
+taken in its section 3. In test mode the synchronizers are bypassed and the
 pins drive the resets, so the tester controls them directly.
 
 The constraints bound each reset's path to one period of its domain's clock

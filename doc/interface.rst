@@ -74,25 +74,28 @@ idle never blocks another.
 
 The block lowers cell_ready[k] while channel k is disabled, while the
 clk_cell domain is in reset and while the channel's cell FIFO is full. It
-lowers ifft_smp_ready[k] while the clk_samp domain is in reset and while the
-channel's sample FIFO is full, and for two cycles around each read of the
-channel's P1 buffer, which keeps bus writes off the buffer's read cycles.
-A P1 sample does not use FIFO space. A
-disabled or out-of-step channel keeps its ready bit and discards what it
-takes. The
-block offers a carrier word of channel k only when the ring holds one.
+lowers ifft_smp_ready[k] while the clk_samp domain is in reset and while
+the channel's sample FIFO is full, and for two cycles around each read of
+the channel's P1 buffer, which keeps bus writes off the buffer's read
+cycles. A P1 sample does not use FIFO space. A disabled or out-of-step
+channel keeps its ready bit and discards what it takes, except the samples
+that the FMUX specification, sections 7.1 and 8.1, names. The block offers
+a carrier word of channel k only when the ring holds one. Disabling a
+channel does not clear its ring, so the words already in it are still
+offered.
 
 A ring that is full stalls the mapper and then the west port. A ring that is
 empty simply offers nothing.
 
 The east port has no ready. up_valid is high for one cycle in every 12 while
 the scheduler runs, and all channels' samples are valid in that cycle. A
-disabled or out-of-step channel sends 0.
+disabled or out-of-step channel sends 0, apart from the noise that follows
+a failed P1 check or a cut schedule (FMUX specification, section 8.1).
 
 3 SFN strobe
 ============
 
-The scheduler acts on the rising edge of sfn_strobe, which must be high for
+The scheduler acts on a rising edge of sfn_strobe, which must be high for
 at least 2 clk_samp cycles. The outcomes are as follows.
 
 ========================================== ==================================================
@@ -104,12 +107,14 @@ strobe earlier or later than that          strobe error, output stops, every cha
 second strobe soon after the first         as a strobe outside the window
 strobe before priming                      ignored, early-strobe flag set
 no strobe at the boundary                  none, the scheduler keeps its count
+strobe already high when rst_samp_n ends   no edge, ignored until it falls and rises again
 ========================================== ==================================================
 
 4 Registers
 ===========
 
-The APB slave has no wait states except on TABLE_DATA, CFG_LOAD and ERROR.
+The APB slave adds wait states only on TABLE_DATA, CFG_LOAD and ERROR, and
+on an access that starts while the APB logic leaves reset (section 5).
 Addresses are byte addresses of 32-bit words. A read of an unmapped address
 returns 0 and a write to one is ignored, both without error.
 
@@ -129,29 +134,42 @@ Address      Name          Type Fields
 0x104+0x40k  PILOTS        RW   [4:0] Dx, [12:8] Dy, [19:16] P2_STEP
 0x108+0x40k  SYMBOLS       RW   [4:0] n_p2, [27:16] n_data
 0x10C+0x40k  FRAMES        RW   [7:0] N_T2, [15:8] FEF_INTERVAL
-0x110+0x40k  FRAME_LEN     RW   [21:0] samples of a T2 frame after its P1
+0x110+0x40k  FRAME_LEN     RW   [21:0] samples of a T2 frame after its P1, at least 8
 0x114+0x40k  FEF_LEN       RW   [21:0] samples of an FEF part
 0x118+0x40k  AMP_SP_CP     RW   [13:0] A_SP, [29:16] A_CP
 0x11C+0x40k  AMP_P2_P1     RW   [13:0] A_P2, [29:16] A_P1
-0x120+0x40k  BALANCE       RW   [12:0] BB_LIMIT, [31:16] NOISE_GAIN
+0x120+0x40k  BALANCE       RW   [12:0] BB_LIMIT, [31:16] NOISE_GAIN (unsigned)
 0x124+0x40k  TABLE_ADDR    RW   [8:0] table word address
 0x128+0x40k  TABLE_DATA    RW   table word at TABLE_ADDR; TABLE_ADDR then increments
 ============ ============= ==== ===============================================
 
-Channel blocks exist for channels 0 to C-1; the block of a channel C or
+Channel blocks exist for channels 0 to C-1. The block of a channel C or
 higher is unmapped, and every per-channel field of STATUS and ERROR reads 0
-for such a channel. Every RW register resets to 0. CTRL, SF_PERIOD and the channel registers
-from CARRIERS to BALANCE are configuration registers. Software writes them,
-then writes CFG_LOAD. The load copies them into holding registers and from
-there into their shadows in clk_cell and clk_samp, by a four-phase
-handshake for each domain, and CFG_LOAD reads busy until both handshakes are
-idle again. The write to CFG_LOAD completes at once unless a load is still
-busy, in which case it waits for it. A write to a configuration register
-while busy changes the register and goes with the next load. A load cut by a
-reset of a fast domain sets ERROR bit 2, and the other domain still loads.
-Addresses whose two low bits are not 0 are unmapped. Enable bits act at once in the target domains; the other fields
-are latched by the mapper and scheduler at the start of the next
-superframe.
+for such a channel. Addresses whose two low bits are not 0 are unmapped
+too. Every RW register resets to 0. Bits outside the listed fields read 0
+and ignore writes.
+
+The lower limit of FRAME_LEN is the depth of the sample FIFO, because a
+channel primes only on a full FIFO of body samples of the superframe that
+starts. With a shorter frame body the next P1 can also start to be written
+while the current one is sent.
+
+CTRL, SF_PERIOD and the channel registers from CARRIERS to BALANCE are
+configuration registers. Software writes them, then writes CFG_LOAD. The
+load copies them into holding registers and from there into their shadows
+in clk_cell and clk_samp, by a four-phase handshake for each domain, and
+CFG_LOAD reads busy until both handshakes are idle again. The write to
+CFG_LOAD completes at once unless a load is still busy, in which case it
+waits for it. A write to a configuration register while busy changes the
+register and goes with the next load. A load cut by a reset of a fast
+domain sets ERROR bit 2, and the other domain still loads.
+
+Enable bits act at once in the target domains. The other fields are
+latched by the mapper and the scheduler at the start of the next
+superframe. The mapper latches at its own superframe start, which comes
+ahead of the scheduler's boundary, so a change of n_p2, n_data, N_T2 or
+FRAME_LEN while the channel runs can set alignment errors for up to two
+superframes. To avoid them, the channel is disabled before such a change.
 
 4.2 STATUS
 ----------
@@ -166,6 +184,9 @@ Bits  Meaning
 11:8  mapper running (past its first superframe start)
 12    configuration load busy
 ===== ======================================================
+
+With no channel enabled, bits 3:2 read 1, and a strobe then starts the
+scheduler with every channel sending 0.
 
 4.3 ERROR
 ---------
@@ -192,14 +213,16 @@ holds apb_pready low until it is done. It takes port A in the first free
 cycle, ahead of the mapper, which waits one cycle. Tables should be written
 while the channel is disabled. A write while the channel runs is performed,
 and the mapper sees the old or the new word depending on the order, which is
-free. TABLE_ADDR increments after every TABLE_DATA access and wraps from
-511 to 0.
+free. TABLE_ADDR increments after every TABLE_DATA access that ends
+without apb_pslverr, and wraps from 511 to 0.
 
 An access to TABLE_DATA, or a write to CFG_LOAD, while STATUS shows a
-target domain in reset ends at once with apb_pslverr and changes nothing.
-STATUS shows a fast domain in reset for about two fast and three pclk cycles
-after its reset ends, so the first access after a reset is one made after
-STATUS has cleared.
+target domain in reset ends at once with apb_pslverr and changes nothing. A
+TABLE_DATA access that rst_cell_n cuts while it waits for clk_cell also
+ends with apb_pslverr, so TABLE_ADDR keeps its value, but a cut write may
+already have been performed. STATUS shows a fast domain in reset for about
+two fast and three pclk cycles after its reset ends, so the first access
+after a reset is one made after STATUS has cleared.
 
 The 512 table words hold the P1 carrier gaps (words 0 to 95), the S1 and S2
 patterns (96 to 105), the PN chips (106 to 191), the P2 reserved-carrier
@@ -256,30 +279,46 @@ What a reset of one domain alone does is listed below.
 =========== ===================================================================
 Reset       Effect
 =========== ===================================================================
-rst_cell_n  Cell FIFOs, mappers and bias sums clear, cell_ready goes low. The
-            rings clear in both domains and the carrier bus offers nothing
-            new. The mappers wait for the next superframe's first cell.
-            Table contents are kept, and the clk_cell shadows return to 0,
-            so software loads the configuration again. The ring reset also
-            puts each channel
-            out of step in the scheduler: it sends 0, discards samples up
-            to the next superframe's first P1, primes again and rejoins at
+rst_cell_n  Cell FIFOs, mappers and bias sums clear, and cell_ready goes
+            low. The rings clear in both domains and the carrier bus offers
+            nothing new. The mappers wait for the next superframe's first
+            cell. Table contents are kept, and the clk_cell shadows return
+            to 0, so software loads the configuration again. The ring reset
+            also puts each channel out of step in the scheduler (FMUX
+            specification, section 7.1). The channel sends 0 and discards
+            its samples, a first P1 that arrives while the ring is still in
+            reset included, then primes on the next first P1 and rejoins at
             the next superframe boundary. The other domains run on.
 rst_samp_n  Sample FIFOs, P1 buffers' state, scheduler and noise LFSRs clear,
             up_valid goes low and ifft_smp_ready goes low. The rings clear
-            in both domains, so the mappers restart at the next superframe;
-            a first cell already waiting in a cell FIFO can start it.
+            in both domains, so the mappers restart at the next superframe,
+            which a first cell already waiting in a cell FIFO can start.
             Shadows in clk_samp return to 0.
-presetn     Registers return to their reset values and pending requests are
-            dropped. The shadows keep their values, so the channels run on.
-            A configuration load in flight carries the holding registers,
-            which presetn does not clear, so a shadow takes the old or the
-            new configuration whole.
-            apb_pready is high and apb_pslverr low during reset.
+presetn     The APB registers return to their reset values and pending
+            requests are dropped. Of ERROR only bit 2 clears. The bits of
+            the fast domains are kept, and are cleared by rst_cell_n (bits
+            15:12) and rst_samp_n (bits 11:4 and 1:0). The shadows keep
+            their values, so the channels run on. A configuration load in
+            flight carries the holding registers, which presetn does not
+            clear, so a shadow takes the old or the new configuration whole.
+            apb_pready and apb_pslverr are low while the APB logic is in
+            reset, so no access completes then, and apb_pready stays low
+            until the first access after the reset is taken.
 =========== ===================================================================
 
-In every case the first access after a reset ends is served normally. A
-handshake that a reset cuts never completes a transfer afterwards: the
-request flop resets to no request, and the data registers of a handshake
-are not reset, so a request already seen by the other side carries intact
-data.
+In every case the first access after a reset ends is served normally. The
+APB logic leaves reset two pclk cycles after presetn rises (its reset
+synchronizer). An access whose setup phase is the first pclk cycle after
+presetn rises is taken in its access phase and completes one pclk cycle
+later (one wait state), with its normal read data, apb_pslverr and side
+effects. The synchronizers that bring STATUS and the fast domains' ERROR
+bits into pclk are not reset and run on through presetn, so that access
+reads their present values. An access that started while presetn was low
+and that the master holds across the reset ends one pclk cycle after the
+APB logic leaves reset, with apb_prdata 0 and apb_pslverr low, and has no
+effect.
+
+A handshake that a reset cuts never completes a transfer afterwards,
+because its request flop resets to no request. The data registers of a
+handshake are not reset, so a request already seen by the other side
+carries intact data.

@@ -105,14 +105,17 @@ l counts from 0 at the first P2 symbol. Frame closing symbols, MISO and
 PAPR reduction are not supported, and the reserved carriers of the P2
 symbols are left empty (section 4.3).
 
-The first cell of every superframe arrives with ``cell_first`` high. After
-reset, after enable and after any ring reset the mapper discards the
-channel's cells until a cell with ``cell_first`` high is at the head of its
-FIFO. It then emits the P1 symbol of frame 0 (marker 3) and goes on. While
-running it expects ``cell_first`` exactly on the first cell of the first P2
-symbol of frame 0. A cell with ``cell_first`` high anywhere else, or a first
-cell without it, sets the channel's cell alignment error. The mapper then
-abandons the current symbol and restarts as after a reset, so the cell with
+The first cell of every superframe arrives with ``cell_first`` high. That
+is the first cell of the first P2 symbol of frame 0, or of the first data
+symbol when n_p2 = 0. After reset, after enable and after any ring reset
+the mapper discards the channel's cells until a cell with ``cell_first``
+high is at the head of its FIFO. It then emits the P1 symbol of frame 0
+(marker 3) and goes on. While running it expects ``cell_first`` exactly on
+the first cell of the superframe. A cell with ``cell_first`` high anywhere
+else, or a first cell without it, sets the channel's cell alignment error.
+The error is found when the mapper reaches the carrier that would take the
+cell, so the carriers before it are emitted. The mapper then abandons the
+current symbol and restarts as after a reset, so the cell with
 ``cell_first`` high, if it is one, starts the new superframe.
 
 The configuration shadows of a channel are latched by the mapper when it
@@ -313,6 +316,8 @@ Words   Entries  Content
 336-511 352      continual-pilot gaps, two 16-bit gaps a word, entry 2w+h in half h
 ======= ======== ===========================================================
 
+Byte b of a word is bits 8b+7:8b, and half h is bits 16h+15:16h.
+
 The standard gives S1, S2 and the PN sequence in hexadecimal. Chips are
 taken from each byte most significant bit first, so chip i is bit
 (7 - i mod 8) of byte i/8 of the hexadecimal string. The first PN byte 0x4D
@@ -338,17 +343,29 @@ chips, more than the 2624 of the standard's PN sequence.
 ----------------
 
 Each channel has an 8-word sample FIFO. A P1 sample (``ifft_smp_p1``) does
-not enter the FIFO: it is written to the P1 buffer at the next address,
+not enter the FIFO but is written to the P1 buffer at the next address,
 from 0 to 1023. A sample with ``ifft_smp_first`` restarts that address
 at 0.
 
-A channel that is out of step (after reset, after enable, after a ring
-reset, or after an alignment error or a strobe error) sends 0, and accepts
-and discards its samples until a sample with ``ifft_smp_first`` arrives,
-which starts the superframe. It is primed again once that P1 symbol is
-complete and its FIFO is full, and rejoins at the next superframe boundary.
-While the scheduler is idle, every channel starts at the first strobe
-instead (section 8.2).
+A channel is out of step after reset, after enable, after a ring reset and
+after a strobe error. It sends 0, and accepts and discards its samples
+until a sample with ``ifft_smp_first`` arrives, which starts the
+superframe. A failed P1 check or a cut schedule also puts the channel out
+of step, but the channel then sends noise up to the next boundary instead
+of 0 (section 8.1).
+
+A P1 sample with ``ifft_smp_first`` that a channel takes while it is out of
+step also empties the channel's sample FIFO, except a body sample already
+planned for output. The superframe that this P1 starts therefore carries
+only body samples taken after it, also when several first P1 symbols arrive
+before the channel is primed.
+
+The channel is primed again once that P1 symbol is complete and its FIFO
+is full, and rejoins at the next superframe boundary. Only a first P1
+taken after the event that put the channel out of step can prime it, so a
+P1 held in the buffer before a strobe error, a disable or a ring reset is
+never used. While the scheduler is idle, every channel starts at the first
+strobe instead (section 8.2).
 
 7.2 P1 builder
 --------------
@@ -407,10 +424,11 @@ u = U[8:0] and v = V[8:0], so successive values share no bits. The pair is
 
 The first noise sample uses the state after 9 steps from the seed. The
 registers step only when a noise sample is prepared, one slot before it
-leaves (FEF parts, fill and the noise of a failed channel); a prepared
-sample that a strobe error or a disable then drops has still stepped them.
-They run on across superframes, do not step for a
-disabled or out-of-step channel, and return to their seeds on rst_samp_n.
+leaves, in FEF parts, in the fill before a boundary and in the noise of a
+failed channel. A prepared sample that is then dropped for any reason (a
+strobe error, a disable or a ring reset) has still stepped them. They run
+on across superframes, do not step while the channel sends 0, and return
+to their seeds on rst_samp_n.
 
 8 Scheduler
 ===========
@@ -423,17 +441,28 @@ A channel's superframe is N_T2 T2 frames of 2048 + FRAME_LEN samples each
 where (f + 1) is a multiple of FEF_INTERVAL (not 0), an FEF part of FEF_LEN
 noise samples follows. The global superframe lasts SF_PERIOD samples. Every
 channel restarts at frame 0 at each superframe boundary. A channel whose own
-schedule is shorter sends noise until the boundary; one whose schedule is
-longer is cut there and sets its alignment error.
+schedule is shorter sends noise until the boundary.
 
-A body sample that is due while the FIFO is empty is sent as 0 and sets the
-channel's underflow error. A P1 sample that is due before it is written is
-sent as 0 and sets the same flag. A P1 sample is due when the shared
-arithmetic unit takes its request, 11 to 20 cycles before it leaves. At the start of every P1 symbol the
-P1 buffer must hold a P1 that has not been sent before and whose first
-sample carried ``ifft_smp_first`` exactly when the frame is frame 0. If not, the channel sets its alignment
-error, sends noise until the next boundary and goes out of step
-(section 7.1).
+A body sample is due in the clk_samp cycle before the ``up_valid`` pulse
+that carries it. One that is due while the FIFO is empty is sent as 0 and
+sets the channel's underflow error. Nothing is taken from the FIFO in that
+slot, so a body sample that arrives after its slot was sent as 0 goes out
+in the next body slot, and every later body sample of the channel is one
+slot late, in later frames too, until the channel goes out of step. A P1
+sample that is due before it is written is sent as 0 and sets the same
+flag. A P1 sample is due when the shared arithmetic unit takes its request,
+11 to 20 cycles before it leaves. Once a new P1 symbol starts to be
+written, the rest of the P1 being sent counts as not written.
+
+At the start of every P1 symbol the P1 buffer must hold a P1 that has not
+been sent before and whose first sample carried ``ifft_smp_first`` exactly
+when the frame is frame 0. If not, the P1 check fails. A channel whose own
+schedule is longer than the superframe is cut at the boundary. In both
+cases the channel sets its alignment error, sends noise from the P1 slot or
+the boundary until the next boundary, and goes out of step (section 7.1),
+so its input discards samples from the failure until the next first P1.
+The body sample planned for the slot before the failure is still taken and
+sent, and the failure sets only the alignment bit in ERROR.
 
 A channel's configuration is latched at each superframe boundary.
 
@@ -453,11 +482,11 @@ Later strobes are expected at the superframe boundary, SF_PERIOD x 12
 cycles after the first. A strobe detected within one cycle of that time is
 absorbed and does not move the slot. A strobe outside that window sets the
 strobe error, stops the output and puts every channel out of step. The
-scheduler then primes again and starts from the next strobe, at least 12
-cycles after the last sample. An error can therefore lengthen an interval
-between samples but never shorten it. A strobe before every enabled channel
-is primed is ignored and sets the early-strobe flag. A missing strobe is
-not an error: the scheduler keeps its own count.
+scheduler then primes again (section 7.1) and starts from the next strobe,
+at least 12 cycles after the last sample. An error can therefore lengthen
+an interval between samples but never shorten it. A strobe before every
+enabled channel is primed is ignored and sets the early-strobe flag. A
+missing strobe is not an error: the scheduler keeps its own count.
 
 The strobe must be high for at least 2 clk_samp cycles.
 
@@ -603,11 +632,16 @@ Path                          Need         Capacity
 ============================= ============ ============
 Cell input, all channels      31.1 M/s     100 M/s
 Mapper writes, per channel    7.77 M/s     100 M/s
-Ring reads, per channel       7.77 M/s     54.9 M/s
+Ring reads, per channel       7.77 M/s     36.6 M/s
 North carrier bus             31.1 M/s     109.7 M/s
 North sample bus              36.6 M/s     109.7 M/s
 East port, per channel        9.143 M/s    one in 12 cycles
 ============================= ============ ============
+
+One channel alone is read one word in three clk_samp cycles, because the
+carrier output holds at most two words of a channel, counting the reads in
+flight, and a channel sits out the turn after each word that it offers.
+While every channel is busy the carrier bus still carries one word a cycle.
 
 11.2 Timing budgets
 -------------------

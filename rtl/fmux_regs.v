@@ -102,6 +102,8 @@ module fmux_regs #(
     // APB access
     wire                  setup;
     wire                  access;
+    wire                  take;
+    wire                  cut;
     wire                  complete;
     wire                  write_complete;
     wire                  global_page;
@@ -125,6 +127,8 @@ module fmux_regs #(
     wire [32*C-1:0]       channel_read;
     reg  [2:0]            apb_state;
     reg                   pready_q;
+    reg                   setup_seen;
+    reg                   dropped;
     reg                   pslverr_q;
     reg  [31:0]           prdata_q;
     reg  [1:0]            access_channel;
@@ -217,7 +221,13 @@ module fmux_regs #(
     assign setup          = apb_psel & ~apb_penable;
     assign access         = apb_psel & apb_penable;
     assign complete       = access & pready_q;
-    assign write_complete = complete & apb_pwrite;
+
+    // pready is low in reset. An access whose setup phase fell in the reset
+    // synchronizer's last cycles is taken in its access phase, and one that
+    // the master held across the reset is ended without effect.
+    assign take           = setup | (access & ~pready_q & setup_seen);
+    assign cut            = (apb_state == APB_IDLE) & access & ~pready_q & ~setup_seen;
+    assign write_complete = complete & apb_pwrite & ~dropped;
 
     // A byte address that is not word aligned is unmapped.
     assign global_page   = (apb_paddr[11:8] == 4'h0) & (apb_paddr[1:0] == 2'd0);
@@ -310,7 +320,7 @@ module fmux_regs #(
     // A load runs in the background, and CFG_LOAD reads busy until both of
     // its handshakes are idle again. Only a load written while busy waits.
     assign load_ready     = holdoff_done & load_cell_idle & load_samp_idle;
-    assign load_now       = (apb_state == APB_IDLE) & setup & start_load & load_ready;
+    assign load_now       = (apb_state == APB_IDLE) & take & start_load & load_ready;
     assign load_start     = load_now
                           | ((apb_state == APB_LOAD_WAIT) & ~cell_in_reset & ~samp_in_reset & load_ready);
 
@@ -320,7 +330,7 @@ module fmux_regs #(
     always @(posedge apb_clk or negedge apb_rst_n) begin
         if (!apb_rst_n) begin
             apb_state      <= APB_IDLE;
-            pready_q       <= 1'b1;
+            pready_q       <= 1'b0;
             pslverr_q      <= 1'b0;
             prdata_q       <= 32'd0;
             access_channel <= 2'd0;
@@ -369,7 +379,7 @@ module fmux_regs #(
                     end
                 end
                 default: begin
-                    if (setup) begin
+                    if (take) begin
                         access_channel <= channel_index;
                         access_write   <= apb_pwrite;
                         pslverr_q      <= reject;
@@ -386,12 +396,27 @@ module fmux_regs #(
                             apb_state <= APB_CLEAR_WAIT;
                         else
                             apb_state <= APB_IDLE;
+                    end else if (cut) begin
+                        pready_q <= 1'b1;
                     end else if (complete) begin
                         pslverr_q <= 1'b0;
                     end
                 end
             endcase
         end
+    end
+
+    // not reset, so that it shows a setup phase in the reset's last cycle
+    always @(posedge apb_clk)
+        setup_seen <= setup;
+
+    always @(posedge apb_clk or negedge apb_rst_n) begin
+        if (!apb_rst_n)
+            dropped <= 1'b0;
+        else if (setup)
+            dropped <= 1'b0;
+        else if (cut)
+            dropped <= 1'b1;
     end
 
     // ERROR[2]: a load request dropped because its target domain went into
@@ -514,14 +539,13 @@ module fmux_regs #(
     // Status synchronizers
     // -------------------------------------------------------------------------
 
-    // Reset value "out of reset", so that the first access after presetn is
-    // served. The handshake holdoff outlasts these two stages.
+    // These stages are not reset and run on through presetn, so the first
+    // access after it already reads the state of the other domains.
     fmux_sync #(
-        .WIDTH       (2),
-        .RESET_VALUE (3)
+        .WIDTH       (2)
     ) u_reset_sync (
         .clk   (apb_clk),
-        .rst_n (apb_rst_n),
+        .rst_n (1'b1),
         .d     ({samp_rst_n, cell_rst_n}),
         .q     ({samp_up, cell_up})
     );
@@ -530,36 +554,29 @@ module fmux_regs #(
     assign samp_in_reset = ~samp_up;
 
     fmux_sync #(
-        .WIDTH       (2 + 2 * C),
-        .RESET_VALUE (0)
+        .WIDTH       (2 + 2 * C)
     ) u_status_sync (
         .clk   (apb_clk),
-        .rst_n (apb_rst_n),
+        .rst_n (1'b1),
         .d     ({running, primed, sched_state}),
         .q     ({running_sync, primed_sync, sched_sync})
     );
 
     fmux_sync #(
-        .WIDTH       (C + SAMP_FLAGS),
-        .RESET_VALUE (0)
+        .WIDTH       (C + SAMP_FLAGS)
     ) u_flag_sync (
         .clk   (apb_clk),
-        .rst_n (apb_rst_n),
+        .rst_n (1'b1),
         .d     ({cell_flags, samp_flags}),
         .q     ({cell_flags_sync, samp_flags_sync})
     );
 
     // The two state bits are synchronized apart, so a code is taken only
     // after two equal samples to hide a mixed code between states.
-    always @(posedge apb_clk or negedge apb_rst_n) begin
-        if (!apb_rst_n) begin
-            sched_previous <= 2'd0;
-            sched_status   <= 2'd0;
-        end else begin
-            sched_previous <= sched_sync;
-            if (sched_sync == sched_previous)
-                sched_status <= sched_sync;
-        end
+    always @(posedge apb_clk) begin
+        sched_previous <= sched_sync;
+        if (sched_sync == sched_previous)
+            sched_status <= sched_sync;
     end
 
     // -------------------------------------------------------------------------

@@ -47,6 +47,8 @@ module fmux_samp_path #(
     wire [CHANNELS-1:0]    fifo_pop;
     wire [CHANNELS-1:0]    realign;
     wire [CHANNELS-1:0]    discarding;
+    wire [CHANNELS-1:0]    fifo_planned;
+    wire [CHANNELS-1:0]    in_step;
     wire [CHANNELS-1:0]    p1_next_begun;
     wire [CHANNELS-1:0]    p1_next_first;
     wire [CHANNELS-1:0]    p1_next_complete;
@@ -90,6 +92,8 @@ module fmux_samp_path #(
         .fifo_full      (fifo_full),
         .fifo_pop       (fifo_pop),
         .realign        (realign),
+        .fifo_planned   (fifo_planned),
+        .in_step        (in_step),
         .discarding     (discarding)
     );
 
@@ -198,6 +202,8 @@ module fmux_samp_path #(
         .fifo_pop            (fifo_pop),
         .discarding          (discarding),
         .realign             (realign),
+        .fifo_planned        (fifo_planned),
+        .in_step             (in_step),
         .p1_sample           (sample),
         .p1_missing          (sample_missing),
         .p1_next_begun       (p1_next_begun),

@@ -27,6 +27,8 @@ module fmux_sched #(
     output wire [CHANNELS-1:0]    fifo_pop,
     input  wire [CHANNELS-1:0]    discarding,
     output reg  [CHANNELS-1:0]    realign,
+    output wire [CHANNELS-1:0]    fifo_planned,
+    output wire [CHANNELS-1:0]    in_step,
 
     input  wire [32*CHANNELS-1:0] p1_sample,
     input  wire [CHANNELS-1:0]    p1_missing,
@@ -87,7 +89,11 @@ module fmux_sched #(
     reg  strobe_previous;
     reg  strobe_edge;
 
-    fmux_sync u_strobe_sync (
+    // Reset to high, so that a strobe already high when the reset ends is
+    // not taken for an edge.
+    fmux_sync #(
+        .RESET_VALUE (1)
+    ) u_strobe_sync (
         .clk   (clk),
         .rst_n (rst_n),
         .d     (sfn_strobe),
@@ -96,7 +102,7 @@ module fmux_sched #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            strobe_previous <= 1'b0;
+            strobe_previous <= 1'b1;
             strobe_edge     <= 1'b0;
         end else begin
             strobe_previous <= strobe_sync;
@@ -267,7 +273,8 @@ module fmux_sched #(
             wire [7:0]  cfg_frames;
 
             assign kill        = ~enable[k] | ring_rst[k] | strobe_error;
-            assign prime       = enable[k] & ~ring_rst[k] & ~discarding[k] & fifo_full[k] &
+            // The FIFO and the discard flag follow realign one cycle late.
+            assign prime       = enable[k] & ~ring_rst[k] & ~realign[k] & ~discarding[k] & fifo_full[k] &
                                  p1_next_complete[k] & p1_next_first[k];
             assign restart     = boundary | (~running & plan_cycle & (join_stage == JOIN_NONE));
             assign advance     = (running & plan_cycle) |
@@ -441,6 +448,8 @@ module fmux_sched #(
                                     (load_source == NOISE)   ? noise_sample[32*k +: 32] : 32'd0;
 
             assign fifo_pop[k]         = load & (load_source == FIFO) & ~fifo_empty[k];
+            assign fifo_planned[k]     = (next_source == FIFO);
+            assign in_step[k]          = (mode != OFF) & (mode != FILL);
             assign p1_prepare[k]       = shift & ~kill & (plan_source == REPLAY);
             assign p1_prepare_start[k] = plan_start;
             assign noise_prepare[k]    = shift & ~kill & (plan_source == NOISE);

@@ -26,6 +26,8 @@ module fmux_smp_in #(
     input  wire [CHANNELS-1:0]    fifo_pop,
 
     input  wire [CHANNELS-1:0]    realign,
+    input  wire [CHANNELS-1:0]    fifo_planned,
+    input  wire [CHANNELS-1:0]    in_step,
     output wire [CHANNELS-1:0]    discarding
 );
 
@@ -89,15 +91,29 @@ module fmux_smp_in #(
             reg          ready;
 
             wire         hit;
+            wire         owed;
             wire         accept;
             wire         push;
             wire         pop;
+            wire         superframe_start;
+            wire         flush;
+            wire         keep_head;
             wire [4:0]   reserved;
 
             assign hit    = bus_take & (bus_chan == k);
-            assign accept = hit & ~realign[k] & (~discard | (bus_p1 & bus_first));
+            // A channel that goes out of step still takes the one body sample
+            // that the scheduler planned before, if it has not arrived yet.
+            assign owed   = fifo_planned[k] & (count == 4'd0) & ~bus_p1;
+            assign accept = hit & ~realign[k] & (~discard | (bus_p1 & bus_first) | owed);
             assign push   = accept & ~bus_p1;
             assign pop    = fifo_pop[k] & (count != 4'd0);
+
+            // A superframe that starts while the channel is off or out of step
+            // takes no body sample from before its first P1. A flush keeps a
+            // sample that the scheduler has already planned.
+            assign superframe_start = accept & bus_p1 & bus_first & ~in_step[k];
+            assign flush            = realign[k] | superframe_start;
+            assign keep_head        = fifo_planned[k] & (count != 4'd0) & ~pop;
 
             assign p1_write[k]       = accept & bus_p1;
             assign discarding[k]     = discard;
@@ -120,7 +136,10 @@ module fmux_smp_in #(
                     write_pointer <= 3'd0;
                     read_pointer  <= 3'd0;
                     count         <= 4'd0;
-                end else if (realign[k]) begin
+                end else if (flush & keep_head) begin
+                    write_pointer <= read_pointer + 3'd1;
+                    count         <= 4'd1;
+                end else if (flush) begin
                     write_pointer <= 3'd0;
                     read_pointer  <= 3'd0;
                     count         <= 4'd0;
