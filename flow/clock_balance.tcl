@@ -42,10 +42,11 @@ foreach {clock gate controller domain} $balance_domains {
         }
     }
 
-    # the controller's branch: a delay cell out when it is late, a small one
-    # in when it is early
+    # The controller's branch loses a delay cell when it is late, and gets a
+    # small one when it is early. The cell taken out is the one whose own
+    # delay comes nearest the gap without passing it by more than half a step.
     set control [controller_sinks $controller]
-    for {set round 0} {$round < 6} {incr round} {
+    for {set round 0} {$round < 8} {incr round} {
         set gap [expr {[middle_of $control] - $target}]
         puts [format "Balance %-9s controller flops late by %6.3f ns" $clock $gap]
         if {$gap < -$balance_step} {
@@ -65,16 +66,24 @@ foreach {clock gate controller domain} $balance_domains {
         if {$gap < $balance_step} {
             break
         }
-        set delays {}
+        set removed    ""
+        set removed_by 0.0
         foreach inst [$block getInsts] {
-            if {[string match ${domain}_control_delay* [$inst getName]]} {
-                lappend delays [$inst getName]
+            set name [$inst getName]
+            if {![string match ${domain}_control_delay* $name]} {
+                continue
+            }
+            set delay [expr {[clock_latency $name/X] - [clock_latency $name/A]}]
+            if {$delay <= $gap + $balance_step / 2.0 && $delay > $removed_by} {
+                set removed    $name
+                set removed_by $delay
             }
         }
-        if {![llength $delays]} {
+        if {$removed eq ""} {
             break
         }
-        remove_buffers [lindex [lsort -dictionary $delays] end]
+        puts [format "Balance %-9s controller delay %s out, %.3f ns" $clock $removed $removed_by]
+        remove_buffers $removed
         sta::worst_slack_cmd max
     }
 }

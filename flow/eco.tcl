@@ -98,7 +98,13 @@ global_route -start_incremental
 if {$eco_round == 1} {
     source flow/clock_balance.tcl
     source flow/clock_slew.tcl
+
+    # repair_design sizes its buffers on wire-load models here, so the
+    # smallest buffers are barred. Routed, a drive-1 buffer that it had put
+    # on a long net drove 0.35 pF in 1.6 ns.
+    set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
     repair_design -slew_margin 10 -cap_margin 10 -verbose
+    unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 }
 if {$eco_electrical} {
 
