@@ -83,13 +83,13 @@
       "+test=workload +seed=1",
       "+test=mixed +seed=2",
       "+test=strobe +seed=3",
-      "+test=reset_cell +seed=4",
-      "+test=reset_samp +seed=5",
-      "+test=reset_apb +seed=6",
-      "+test=reset_all +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_cell,stale_body +seed=4,13",
+      "+test=reset_samp,strobe_held +seed=5,17",
+      "+test=reset_apb,apb_release +seed=6,14",
+      "+test=reset_all,error_reprime +seed=7,15 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=table +seed=8",
       "+test=cfgchange +seed=9",
-      "+test=bias +seed=10",
+      "+test=bias,plan_failure +seed=10,16",
       "+test=scan +seed=11",
       "+test=disable +seed=12"
     ]

@@ -306,17 +306,18 @@ presetn     The APB registers return to their reset values and pending
             until the first access after the reset is taken.
 =========== ===================================================================
 
-In every case the first access after a reset ends is served normally. The
-APB logic leaves reset two pclk cycles after presetn rises (its reset
-synchronizer). An access whose setup phase is the first pclk cycle after
-presetn rises is taken in its access phase and completes one pclk cycle
-later (one wait state), with its normal read data, apb_pslverr and side
-effects. The synchronizers that bring STATUS and the fast domains' ERROR
+In every case the first access after a reset ends is served normally.
+Counting the rising pclk edges from the rise of presetn, the APB logic
+leaves reset at the second edge (its reset synchronizer). An access whose
+setup phase starts at the first edge is taken in its access phase at the
+third edge and then goes on normally, with its read data, apb_pslverr and
+side effects, so a register access completes at the fourth edge (one wait
+state). The synchronizers that bring STATUS and the fast domains' ERROR
 bits into pclk are not reset and run on through presetn, so that access
-reads their present values. An access that started while presetn was low
-and that the master holds across the reset ends one pclk cycle after the
-APB logic leaves reset, with apb_prdata 0 and apb_pslverr low, and has no
-effect.
+reads their present values. An access whose setup phase started before the
+first edge, while presetn was low, and that the master holds across the
+reset ends at the fourth edge with apb_prdata 0 and apb_pslverr low, and
+has no effect.
 
 A handshake that a reset cuts never completes a transfer afterwards,
 because its request flop resets to no request. The data registers of a

@@ -167,6 +167,9 @@ module fmux_tb;
     // =========================================================================
 
     string          test_name   = "workload";
+    string          tests [$];
+    int             test_seeds [$];
+    int             test_index  = 0;
     string          case_name   = "";
     string          case_dir    = "";
     int             seed        = 1;
@@ -185,6 +188,11 @@ module fmux_tb;
     bit             pclk_free   = 1'b1;
     bit             tclk_free   = 1'b1;
     bit             test_manual = 1'b0;
+
+    // The port-level runs drive the sample bus from streams of their own and check the east
+    // port against them, without the case files.
+    bit             smp_direct  = 1'b0;
+    bit             east_direct = 1'b0;
 
     // Set while the scan chains may hold shifted data rather than a state the design can reach.
     // The east monitor then only records up_valid, for the test-mode run to judge.
@@ -478,8 +486,10 @@ module fmux_tb;
 
     always @(negedge pclk) begin
         if (!presetn && apb_reset_edges >= 3) begin
-            if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0)
-                fail($sformatf("apb_pready %b apb_pslverr %b during presetn", apb_pready, apb_pslverr));
+            if (apb_pslverr !== 1'b0)
+                fail("apb_pslverr high during presetn");
+            if (apb_psel && apb_penable && apb_pready === 1'b1)
+                fail("an APB access completes during presetn");
         end
     end
 
@@ -489,6 +499,13 @@ module fmux_tb;
 
     bit apb_lock   = 1'b0;
     bit apb_active = 1'b0;
+
+    // rising pclk edges since presetn rose, and the edges of the last transfer's phases
+    int apb_release_edges = 0;
+    int apb_setup_edge    = 0;
+    int apb_done_edge     = 0;
+
+    always @(posedge pclk) apb_release_edges = !presetn ? 0 : (apb_release_edges < 1000 ? apb_release_edges + 1 : 1000);
 
     always @(negedge pclk) begin
         if (!apb_active) begin
@@ -500,8 +517,12 @@ module fmux_tb;
         end
     end
 
+    // An access whose setup phase falls in the two pclk cycles in which the APB logic leaves
+    // reset takes a wait state.
     function automatic bit may_wait(logic [11:0] address);
         if (address == REG_CFG_LOAD || address == REG_ERROR)
+            return 1'b1;
+        if (apb_setup_edge <= 2)
             return 1'b1;
         for (int k = 0; k < CHANNELS; k++)
             if (address == channel_reg(k, OFS_TABLE_DATA))
@@ -517,12 +538,20 @@ module fmux_tb;
             @(negedge pclk);
         apb_lock = 1'b1;
         @(negedge pclk);
+        apb_access(write, address, wdata, rdata, error, waits);
+        apb_lock = 1'b0;
+    endtask
+
+    // The setup phase starts at once and is taken by the next rising edge of pclk.
+    task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit error, output int waits);
         apb_active  = 1'b1;
         apb_psel    = 1'b1;
         apb_penable = 1'b0;
         apb_pwrite  = write;
         apb_paddr   = address;
         apb_pwdata  = write ? wdata : rnd();
+        apb_setup_edge = apb_release_edges + 1;
         @(negedge pclk);
         apb_penable = 1'b1;
         waits = 0;
@@ -536,9 +565,9 @@ module fmux_tb;
         end
         rdata = apb_prdata;
         error = apb_pslverr;
+        apb_done_edge = apb_release_edges + 1;
         @(posedge pclk);
         apb_active = 1'b0;
-        apb_lock   = 1'b0;
         if (verbose > 1)
             note($sformatf("APB %s 0x%03h data 0x%08h err %0d waits %0d", write ? "write" : "read", address,
                            write ? wdata : rdata, error, waits));
@@ -1070,70 +1099,300 @@ module fmux_tb;
             carrier_taken(int'(ifft_car_chan), ifft_car_data);
         end
 
-        // samples
-        ready = ifft_smp_ready;
-        if (rst_samp_n && (~ready & smp_off_checked) != '0)
-            fail($sformatf("ifft_smp_ready %b low for a disabled channel (disabled %b)", ready, smp_off_checked));
-        for (int k = 0; k < CHANNELS; k++)
-            if (smp_jump[k]) begin
-                smp_do_jump(k);
-                smp_jump[k]    = 1'b0;
-                smp_nofirst[k] = 1'b0;
-            end
-
-        if (smp_prio >= 0 && smp_on) begin
-            smp_prio_low = ready[smp_prio] ? 0 : smp_prio_low + 1;
-            if (smp_prio_low >= 32) begin
-                for (int k = 0; k < CHANNELS; k++)
-                    if (k != smp_prio && bench_enable[k] && rst_samp_n && ready[k] !== 1'b1)
-                        fail($sformatf("ifft_smp_ready[%0d] low while channel %0d is full", k, smp_prio));
-                note($sformatf("IFFT: channel %0d full, the others ready (%b)", smp_prio, ready));
-                smp_prio      = -1;
-                smp_prio_done = 1'b1;
-            end
-        end
-
-        chosen = -1;
-        options.delete();
-        ready_options.delete();
-        if (smp_on && !chance(smp_idle_pct)) begin
+        // samples, unless the run drives the sample bus itself
+        if (!smp_direct) begin
+            ready = ifft_smp_ready;
+            if (rst_samp_n && (~ready & smp_off_checked) != '0)
+                fail($sformatf("ifft_smp_ready %b low for a disabled channel (disabled %b)", ready, smp_off_checked));
             for (int k = 0; k < CHANNELS; k++)
-                if (smp_can_offer(k) && (smp_prio < 0 || k == smp_prio)) begin
-                    options.push_back(k);
-                    if (ready[k] === 1'b1)
-                        ready_options.push_back(k);
+                if (smp_jump[k]) begin
+                    smp_do_jump(k);
+                    smp_jump[k]    = 1'b0;
+                    smp_nofirst[k] = 1'b0;
                 end
-            if (ready_options.size() > 0 && !chance(smp_blind_pct))
-                chosen = ready_options[rnd() % ready_options.size()];
-            else if (options.size() > 0)
-                chosen = options[rnd() % options.size()];
-        end
 
-        // idle cycles may offer a word on channel number CHANNELS
+            if (smp_prio >= 0 && smp_on) begin
+                smp_prio_low = ready[smp_prio] ? 0 : smp_prio_low + 1;
+                if (smp_prio_low >= 32) begin
+                    for (int k = 0; k < CHANNELS; k++)
+                        if (k != smp_prio && bench_enable[k] && rst_samp_n && ready[k] !== 1'b1)
+                            fail($sformatf("ifft_smp_ready[%0d] low while channel %0d is full", k, smp_prio));
+                    note($sformatf("IFFT: channel %0d full, the others ready (%b)", smp_prio, ready));
+                    smp_prio      = -1;
+                    smp_prio_done = 1'b1;
+                end
+            end
+
+            chosen = -1;
+            options.delete();
+            ready_options.delete();
+            if (smp_on && !chance(smp_idle_pct)) begin
+                for (int k = 0; k < CHANNELS; k++)
+                    if (smp_can_offer(k) && (smp_prio < 0 || k == smp_prio)) begin
+                        options.push_back(k);
+                        if (ready[k] === 1'b1)
+                            ready_options.push_back(k);
+                    end
+                if (ready_options.size() > 0 && !chance(smp_blind_pct))
+                    chosen = ready_options[rnd() % ready_options.size()];
+                else if (options.size() > 0)
+                    chosen = options[rnd() % options.size()];
+            end
+
+            // idle cycles may offer a word on channel number CHANNELS
+            if (chosen < 0) begin
+                ifft_smp_valid = smp_on && CHANNELS < 4 && chance(5);
+                ifft_smp_chan  = ifft_smp_valid ? 2'(CHANNELS) : 2'(rnd());
+                ifft_smp_p1    = rnd();
+                ifft_smp_first = rnd();
+                ifft_smp_data  = rnd();
+            end else begin
+                entry          = samples[chosen][smp_ptr[chosen]];
+                ifft_smp_valid = 1'b1;
+                ifft_smp_chan  = chosen[1:0];
+                ifft_smp_first = entry[33];
+                ifft_smp_p1    = entry[32];
+                ifft_smp_data  = entry[31:0];
+                if (ready[chosen] === 1'b1) begin
+                    if (smp_sf_next[chosen] < smp_sf_start[chosen].size() &&
+                        smp_ptr[chosen] == smp_sf_start[chosen][smp_sf_next[chosen]]) begin
+                        smp_seq[chosen].push_back(smp_sf_next[chosen]);
+                        smp_sf_next[chosen]++;
+                    end
+                    smp_ptr[chosen]++;
+                    smp_count[chosen]++;
+                end
+            end
+        end
+    end
+
+    // =========================================================================
+    // IFFT samples of the port-level runs
+    // =========================================================================
+
+    // Each channel's stream holds {ifft_smp_first, ifft_smp_p1, data} words, sent in order.
+    // Superframes are listed by the index of their first word and of their frame 0, and frames by
+    // the index of their P1 (-1 where it is left out) and of their body.
+    logic [33:0] direct_words     [QUEUE_ROWS][$];
+    int          direct_sf_first  [QUEUE_ROWS][$];
+    int          direct_sf_frame0 [QUEUE_ROWS][$];
+    int          direct_p1_at     [QUEUE_ROWS][$];
+    int          direct_body_at   [QUEUE_ROWS][$];
+    int          direct_ptr       [CHANNELS];
+    int          direct_turn      = 0;
+    int          direct_ptr_strobe [CHANNELS];
+
+    function automatic logic [31:0] sample_value();
+        logic [31:0] value;
+        do
+            value = rnd();
+        while (value == 32'd0);
+        return value;
+    endfunction
+
+    // P1 symbol with or without ifft_smp_first, then body samples; returns the P1's index
+    function automatic int direct_frame(int k, bit first, int body);
+        int at;
+        at = direct_words[k].size();
+        for (int n = 0; n < 1024; n++)
+            direct_words[k].push_back({first && n == 0, 1'b1, sample_value()});
+        for (int n = 0; n < body; n++)
+            direct_words[k].push_back({2'b00, sample_value()});
+        return at;
+    endfunction
+
+    // whole superframe; frame `missing` is sent without its P1
+    function automatic void direct_superframe(int k, int frames, int body, int missing);
+        direct_sf_first[k].push_back(direct_words[k].size());
+        direct_sf_frame0[k].push_back(direct_p1_at[k].size());
+        for (int f = 0; f < frames; f++) begin
+            if (f == missing) begin
+                direct_p1_at[k].push_back(-1);
+            end else begin
+                direct_p1_at[k].push_back(direct_frame(k, f == 0, 0));
+            end
+            direct_body_at[k].push_back(direct_words[k].size());
+            for (int n = 0; n < body; n++)
+                direct_words[k].push_back({2'b00, sample_value()});
+        end
+    endfunction
+
+    // The bus offers a word only for a channel whose ready bit is high, channels in turn.
+    always @(negedge clk_samp) if (smp_direct) begin : direct_source
+        int chosen;
+        int k;
+        chosen = -1;
+        for (int i = 0; i < CHANNELS && chosen < 0; i++) begin
+            k = (direct_turn + i) % CHANNELS;
+            if (direct_ptr[k] < direct_words[k].size() && ifft_smp_ready[k] === 1'b1)
+                chosen = k;
+        end
         if (chosen < 0) begin
-            ifft_smp_valid = smp_on && CHANNELS < 4 && chance(5);
-            ifft_smp_chan  = ifft_smp_valid ? 2'(CHANNELS) : 2'(rnd());
+            ifft_smp_valid = 1'b0;
+            ifft_smp_chan  = 2'(rnd());
             ifft_smp_p1    = rnd();
             ifft_smp_first = rnd();
             ifft_smp_data  = rnd();
         end else begin
-            entry          = samples[chosen][smp_ptr[chosen]];
             ifft_smp_valid = 1'b1;
             ifft_smp_chan  = chosen[1:0];
-            ifft_smp_first = entry[33];
-            ifft_smp_p1    = entry[32];
-            ifft_smp_data  = entry[31:0];
-            if (ready[chosen] === 1'b1) begin
-                if (smp_sf_next[chosen] < smp_sf_start[chosen].size() &&
-                    smp_ptr[chosen] == smp_sf_start[chosen][smp_sf_next[chosen]]) begin
-                    smp_seq[chosen].push_back(smp_sf_next[chosen]);
-                    smp_sf_next[chosen]++;
-                end
-                smp_ptr[chosen]++;
-                smp_count[chosen]++;
-            end
+            {ifft_smp_first, ifft_smp_p1, ifft_smp_data} = direct_words[chosen][direct_ptr[chosen]];
+            direct_ptr[chosen]++;
+            direct_turn = chosen + 1;
         end
     end
+
+    always @(posedge sfn_strobe)
+        for (int k = 0; k < CHANNELS; k++)
+            direct_ptr_strobe[k] = direct_ptr[k];
+
+    // -------------------------------------------------------------------------
+    // Expected east samples
+    // -------------------------------------------------------------------------
+
+    // What a channel sends in each east period: a stream superframe, all noise, or nothing
+    // checked. Noise may also start at a given position of a played superframe.
+    localparam int PLAY_NONE  = -1;
+    localparam int PLAY_NOISE = -2;
+
+    int          direct_plan       [QUEUE_ROWS][$];
+    int          direct_plan_noise [QUEUE_ROWS][$];
+    int          direct_play       [CHANNELS];
+    int          direct_noise_from [CHANNELS];
+    int          direct_frames     [CHANNELS];
+    int          direct_frame_len  [CHANNELS];
+    logic [15:0] direct_gain       [CHANNELS];
+    bit          direct_noise_check = 1'b0;
+    string       direct_rule        = "";
+    longint      direct_checked     = 0;
+
+    int          ln_table   [512];
+    int          sine_table [512];
+    int          rotation_cos [1024];
+    int          rotation_sin [1024];
+    logic [30:0] noise_u    [CHANNELS];
+    logic [22:0] noise_v    [CHANNELS];
+
+    // Tables from their formulas. Both floors and rounds lie far from an integer or a half.
+    function automatic void direct_tables();
+        real pi;
+        real angle;
+        pi = 3.14159265358979323846;
+        for (int i = 0; i < 512; i++) begin
+            ln_table[i]   = int'($floor(64.0 * $sqrt(-2.0 * $ln((i + 0.5) / 512.0))));
+            sine_table[i] = int'($floor(128.0 * $sin(2.0 * pi * (i + 0.5) / 512.0)));
+        end
+        for (int p = 0; p < 1024; p++) begin
+            angle = 2.0 * pi * p / 1024.0;
+            rotation_cos[p] = (p == 256 || p == 768) ? 0 : int'($floor(32767.0 * $cos(angle) + 0.5));
+            rotation_sin[p] = (p == 0 || p == 512) ? 0 : int'($floor(32767.0 * $sin(angle) + 0.5));
+        end
+    endfunction
+
+    function automatic void noise_seed(int k);
+        noise_u[k] = 31'h2AAAAAAA ^ 31'(k);
+        noise_v[k] = 23'h5A5A5A ^ 23'(k << 8);
+    endfunction
+
+    function automatic logic [31:0] noise_next(int k);
+        int          u;
+        int          v;
+        longint      n1;
+        longint      n2;
+        logic [15:0] real_part;
+        logic [15:0] imaginary_part;
+        for (int i = 0; i < 9; i++) begin
+            noise_u[k] = {noise_u[k][29:0], noise_u[k][30] ^ noise_u[k][27]};
+            noise_v[k] = {noise_v[k][21:0], noise_v[k][22] ^ noise_v[k][17]};
+        end
+        u  = int'(noise_u[k][8:0]);
+        v  = int'(noise_v[k][8:0]);
+        n1 = longint'(ln_table[u] * sine_table[(v + 128) % 512]) * longint'(direct_gain[k]);
+        n2 = longint'(ln_table[u] * sine_table[v]) * longint'(direct_gain[k]);
+        real_part      = 16'(n1 >>> 16);
+        imaginary_part = 16'(n2 >>> 16);
+        return {imaginary_part, real_part};
+    endfunction
+
+    function automatic logic [31:0] rotate(logic [31:0] word, int phase);
+        longint real_part;
+        longint imaginary_part;
+        longint rotated [2];
+        real_part      = longint'($signed(word[15:0]));
+        imaginary_part = longint'($signed(word[31:16]));
+        rotated[0] = (real_part * rotation_cos[phase] - imaginary_part * rotation_sin[phase] + 16384) >>> 15;
+        rotated[1] = (real_part * rotation_sin[phase] + imaginary_part * rotation_cos[phase] + 16384) >>> 15;
+        for (int i = 0; i < 2; i++)
+            rotated[i] = rotated[i] > 32767 ? 32767 : (rotated[i] < -32768 ? -32768 : rotated[i]);
+        return {16'(rotated[1]), 16'(rotated[0])};
+    endfunction
+
+    // Expected P1 or body sample at a position of stream superframe s; returns KIND_NOISE past
+    // the channel's schedule.
+    function automatic int direct_expected(int k, int s, int pos, output logic [31:0] expected, output string what);
+        int frame_span;
+        int frame;
+        int offset;
+        int index;
+        int at;
+        frame_span = 2048 + direct_frame_len[k];
+        frame      = pos / frame_span;
+        offset     = pos % frame_span;
+        expected   = 32'd0;
+        what       = "";
+        if (frame >= direct_frames[k])
+            return KIND_NOISE;
+        index = direct_sf_frame0[k][s] + frame;
+        if (offset >= 2048) begin
+            expected = direct_words[k][direct_body_at[k][index] + offset - 2048][31:0];
+            what     = $sformatf("body sample %0d of frame %0d", offset - 2048, frame);
+            return KIND_BODY;
+        end
+        at = direct_p1_at[k][index];
+        if (at < 0)
+            fail($sformatf("bench plan: channel %0d has no P1 for frame %0d of superframe %0d", k, frame, s));
+        if (offset < 542)
+            expected = rotate(direct_words[k][at + offset][31:0], offset);
+        else if (offset < 1566)
+            expected = direct_words[k][at + offset - 542][31:0];
+        else
+            expected = rotate(direct_words[k][at + offset - 1024][31:0], offset - 1024);
+        what = $sformatf("P1 sample %0d of frame %0d", offset, frame);
+        return KIND_P1;
+    endfunction
+
+    function automatic void direct_period();
+        for (int k = 0; k < CHANNELS; k++) begin
+            direct_play[k]       = PLAY_NONE;
+            direct_noise_from[k] = 1 << 30;
+            if (direct_plan[k].size() > 0) begin
+                direct_play[k]       = direct_plan[k].pop_front();
+                direct_noise_from[k] = direct_plan_noise[k].pop_front();
+            end
+        end
+    endfunction
+
+    function automatic void direct_east(int k, int pos, logic [31:0] got);
+        logic [31:0] expected;
+        string       what;
+        int          kind;
+        if (direct_play[k] == PLAY_NONE)
+            return;
+        if (direct_play[k] == PLAY_NOISE || pos >= direct_noise_from[k])
+            kind = KIND_NOISE;
+        else
+            kind = direct_expected(k, direct_play[k], pos, expected, what);
+        if (kind == KIND_NOISE) begin
+            if (!direct_noise_check)
+                return;
+            expected = noise_next(k);
+            what     = "noise sample";
+        end
+        direct_checked++;
+        if (got !== expected)
+            mismatch($sformatf("channel %0d sends 0x%08h at position %0d, expected 0x%08h (%s of superframe %0d): %s",
+                               k, got, pos, expected, what, direct_play[k], direct_rule));
+    endfunction
 
     // =========================================================================
     // East monitor
@@ -1143,6 +1402,7 @@ module fmux_tb;
     typedef enum int {CH_OFF, CH_RUN, CH_TRANS, CH_DROP, CH_OUT} channel_mode_t;
 
     east_state_t   east_state       = EAST_IDLE;
+    string         idle_rule        = "";
     channel_mode_t ch_mode          [CHANNELS];
     int            ch_seq           [CHANNELS];
     longint        ch_trans_end     [CHANNELS];
@@ -1263,7 +1523,7 @@ module fmux_tb;
                 EAST_IDLE: begin
                     int latency;
                     if (!start_armed)
-                        fail("up_valid rises without a valid strobe");
+                        fail({"up_valid rises without a valid strobe", idle_rule});
                     if (interval >= 0 && interval < SLOT_CYCLES)
                         fail($sformatf("restart shortens an output interval to %0d cycles", interval));
                     latency = int'(samp_cycle - strobe_cycle);
@@ -1301,8 +1561,15 @@ module fmux_tb;
                     end
                 end
             endcase
-            for (int k = 0; k < CHANNELS; k++)
-                east_channel(k, up_data[32*k +: 32]);
+            if (east_direct) begin
+                if (east_pos == 0)
+                    direct_period();
+                for (int k = 0; k < CHANNELS; k++)
+                    direct_east(k, east_pos, up_data[32*k +: 32]);
+            end else begin
+                for (int k = 0; k < CHANNELS; k++)
+                    east_channel(k, up_data[32*k +: 32]);
+            end
             last_valid_cycle = samp_cycle;
             east_samples++;
         end
@@ -1700,14 +1967,53 @@ module fmux_tb;
         end
         if (error_count > 0)
             fail($sformatf("%0d data mismatches", error_count));
+        note($sformatf("%0d east samples checked in %0d superframe starts", east_samples, east_starts));
+        run_passed();
+    endtask
+
+    // The last run of a sequence prints the figures and the verdict.
+    task automatic run_passed();
+        if (test_index + 1 < tests.size())
+            return;
         if (latency_worst >= 0)
             $display("FIGURE sfn_latency_cycles %0d", latency_worst);
         $display("FIGURE cycles %0d", samp_cycle);
-        note($sformatf("%0d east samples checked in %0d superframe starts", east_samples, east_starts));
         if (!failed) begin
             $display("BENCH PASS");
             $finish;
         end
+    endtask
+
+    // Ends one run of a sequence. The sources stop and every reset is asserted, so that the next
+    // run starts from reset as at time 0.
+    task automatic bench_restart();
+        west_on          = 1'b0;
+        smp_on           = 1'b0;
+        smp_direct       = 1'b0;
+        east_direct      = 1'b0;
+        boundary_strobes = 1'b0;
+        idle_rule        = "";
+        wait (sfn_strobe === 1'b0);
+        ring_reset_begin(1'b1);
+        rst_cell_n = 1'b0;
+        rst_samp_n = 1'b0;
+        presetn    = 1'b0;
+        bench_enable     = '0;
+        samp_enable      = '0;
+        cell_off_checked = '0;
+        smp_off_checked  = '0;
+        for (int k = 0; k < CHANNELS; k++) begin
+            ch_mode[k] = CH_OFF;
+            direct_plan[k].delete();
+            direct_plan_noise[k].delete();
+            direct_words[k].delete();
+            direct_sf_first[k].delete();
+            direct_sf_frame0[k].delete();
+            direct_p1_at[k].delete();
+            direct_body_at[k].delete();
+        end
+        traffic_defaults();
+        samp_cycles(40);
     endtask
 
     // =========================================================================
@@ -2019,7 +2325,7 @@ module fmux_tb;
         restore_registers();
         wait_samples(100);
 
-        // an access during presetn completes without error
+        // An access made during presetn and held across it ends after the reset, without effect.
         fork
             begin
                 @(negedge pclk);
@@ -2028,8 +2334,11 @@ module fmux_tb;
             begin
                 repeat (5) @(negedge pclk);
                 apb_transfer(1'b0, REG_STATUS, 0, data, error, waits);
-                if (error || waits != 0)
-                    fail("an access during presetn does not complete at once without error");
+                if (!presetn || apb_done_edge <= 2)
+                    fail("an access held across presetn completes while the APB logic is in reset");
+                if (error || data !== 32'd0)
+                    fail($sformatf("an access held across presetn ends with apb_prdata 0x%08h and apb_pslverr %0d, expected 0 and 0",
+                                   data, error));
             end
         join
         restore_registers();
@@ -2903,8 +3212,8 @@ module fmux_tb;
         #5.0;
         if (cell_ready !== '0 || ifft_car_valid !== 1'b0 || up_valid !== 1'b0 || ifft_smp_ready !== '0)
             fail("cell_ready, ifft_car_valid, up_valid or ifft_smp_ready high out of reset");
-        if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0)
-            fail($sformatf("apb_pready %b, apb_pslverr %b out of reset", apb_pready, apb_pslverr));
+        if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0)
+            fail($sformatf("apb_pready %b, apb_pslverr %b out of reset, expected both low", apb_pready, apb_pslverr));
         cell_reset_value = cell_outputs;
         samp_reset_value = samp_outputs;
         apb_reset_value  = apb_outputs;
@@ -2940,8 +3249,375 @@ module fmux_tb;
     endtask
 
     // =========================================================================
+    // Port-level runs
+    // =========================================================================
+
+    // Scheduler registers of one channel. The mapper gets no cells, so it stays idle.
+    task automatic direct_channel(input int k, input int frames, input int frame_len, input logic [15:0] gain);
+        apb_write(channel_reg(k, OFS_FRAMES), frames);
+        apb_write(channel_reg(k, OFS_FRAME_LEN), frame_len);
+        apb_write(channel_reg(k, OFS_FEF_LEN), 0);
+        apb_write(channel_reg(k, OFS_BALANCE), {gain, 16'd0});
+        direct_frames[k]    = frames;
+        direct_frame_len[k] = frame_len;
+        direct_gain[k]      = gain;
+    endtask
+
+    task automatic direct_load(input int period, input logic [CHANNELS-1:0] enable);
+        apb_write(REG_SF_PERIOD, period);
+        apb_write(REG_CTRL, 32'(enable));
+        apb_write(REG_CFG_LOAD, 1);
+        wait_load_done("configuration of the run");
+        bench_enable = enable;
+        sf_period    = period;
+    endtask
+
+    // plan of one east period of a channel
+    function automatic void direct_expect(int k, int play, int noise_from);
+        direct_plan[k].push_back(play);
+        direct_plan_noise[k].push_back(noise_from);
+    endfunction
+
+    // The streams are written before the sample bus starts.
+    task automatic direct_begin();
+        direct_tables();
+        for (int k = 0; k < CHANNELS; k++) begin
+            noise_seed(k);
+            direct_ptr[k]  = 0;
+            direct_play[k] = PLAY_NONE;
+        end
+        east_direct = 1'b1;
+        smp_direct  = 1'b1;
+    endtask
+
+    task automatic direct_finish(input logic [31:0] error_expected);
+        if (error_count > 0)
+            fail($sformatf("%0d data mismatches", error_count));
+        apb_expect(REG_ERROR, 32'hFFFF, error_expected, "ERROR at the end of the run");
+        note($sformatf("%0d east samples in %0d superframe starts, %0d channel samples compared", east_samples,
+                       east_starts, direct_checked));
+        run_passed();
+    endtask
+
+    // Before the start every channel takes a first P1 and a few body samples, as after a restart
+    // of the mapper, then a second first P1 and whole superframes.
+    task automatic run_stale_body();
+        int extra [4] = '{4, 7, 1, 5};
+        bring_up(600.0, 1'b1);
+        for (int k = 0; k < CHANNELS; k++)
+            direct_channel(k, 2, 40, 16'h4000 + 16'(k) * 16'h0C00);
+        direct_load(2 * (2048 + 40) + 24, '1);
+        for (int k = 0; k < CHANNELS; k++) begin
+            void'(direct_frame(k, 1'b1, extra[k]));
+            for (int s = 0; s < 2; s++) begin
+                direct_superframe(k, 2, 40, -1);
+                direct_expect(k, s, 1 << 30);
+            end
+        end
+        direct_noise_check = 1'b1;
+        direct_rule = "a superframe carries only body samples taken after its first P1 (FMUX specification, section 7.1)";
+        direct_begin();
+        wait_primed(bench_enable, "after two first P1 symbols");
+        start_superframe(rnd_range(0, 11), rnd_range(0, 1), 1'b0);
+        wait_samples(longint'(sf_period) + 24);
+        direct_finish(32'd0);
+    endtask
+
+    // An access whose setup phase is the first, second or third pclk cycle after presetn rises,
+    // with presetn released at a random point of a pclk cycle.
+    task automatic run_apb_release();
+        string       kinds [5] = '{"ID read", "TABLE_DATA read", "TABLE_DATA write", "SF_PERIOD write",
+                                   "CFG_LOAD write"};
+        string       what;
+        logic [31:0] data;
+        logic [31:0] old_word;
+        logic [31:0] value;
+        logic [11:0] address;
+        bit          write;
+        bit          error;
+        int          waits;
+        int          k;
+        int          count;
+        logic        ready_in_reset;
+        bring_up(600.0, 1'b1);
+        count = 0;
+        for (int kind = 0; kind < 5; kind++)
+            for (int delay = 0; delay < 3; delay++) begin
+                k        = count % CHANNELS;
+                old_word = rnd();
+                value    = rnd();
+                what     = $sformatf("%s in pclk cycle %0d after presetn", kinds[kind], delay + 1);
+                write    = kind >= 2;
+                case (kind)
+                    0:       address = REG_ID;
+                    1, 2:    address = channel_reg(k, OFS_TABLE_DATA);
+                    3:       address = REG_SF_PERIOD;
+                    default: address = REG_CFG_LOAD;
+                endcase
+
+                // Table word 0 is known. For the load, every channel is enabled in its shadows, which
+                // presetn keeps, so a load after the reset with CTRL at 0 lowers cell_ready.
+                if (kind == 1 || kind == 2) begin
+                    apb_write(channel_reg(k, OFS_TABLE_ADDR), 0);
+                    apb_write(channel_reg(k, OFS_TABLE_DATA), old_word);
+                end
+                if (kind == 3)
+                    value = value & field_mask(REG_SF_PERIOD);
+                if (kind == 4) begin
+                    value = 1;
+                    apb_write(REG_CTRL, (32'd1 << CHANNELS) - 1);
+                    apb_write(REG_CFG_LOAD, 1);
+                    wait_load_done("enable before presetn");
+                    repeat (8) @(negedge clk_cell);
+                    if (cell_ready !== '1)
+                        fail($sformatf("cell_ready %b with every channel enabled", cell_ready));
+                end
+
+                // presetn alone, nothing in flight
+                while (apb_lock)
+                    @(negedge pclk);
+                apb_lock = 1'b1;
+                @(negedge pclk);
+                presetn = 1'b0;
+                #(RESET_MIN_NS);
+                @(negedge pclk);
+                ready_in_reset = apb_pready;
+                #(rnd_range(1, 3999) / 100.0);
+                presetn = 1'b1;
+                @(posedge pclk);
+                repeat (delay + 1) @(negedge pclk);
+                apb_access(write, address, value, data, error, waits);
+                apb_lock = 1'b0;
+
+                // the outcome of the same access at any other time
+                if (error)
+                    fail($sformatf("%s ends with apb_pslverr: the first access after a reset is served normally (FMUX interface, section 5)",
+                                   what));
+                if (apb_done_edge <= 2)
+                    fail($sformatf("%s completes at rising edge %0d of pclk after presetn, while the APB logic is still in reset (FMUX interface, section 5)",
+                                   what, apb_done_edge));
+                case (kind)
+                    0: if (data !== ID_VALUE)
+                           fail($sformatf("%s gives 0x%08h, expected 0x%08h: the first access after a reset is served normally (FMUX interface, section 5)",
+                                          what, data, ID_VALUE));
+                    1: begin
+                           if (data !== old_word)
+                               fail($sformatf("%s of channel %0d gives 0x%08h, expected table word 0 = 0x%08h: the first access after a reset is served normally (FMUX interface, section 5)",
+                                              what, k, data, old_word));
+                           apb_expect(channel_reg(k, OFS_TABLE_ADDR), 32'h1FF, 32'd1, {"TABLE_ADDR after the ", what});
+                       end
+                    2: begin
+                           apb_expect(channel_reg(k, OFS_TABLE_ADDR), 32'h1FF, 32'd1, {"TABLE_ADDR after the ", what});
+                           apb_write(channel_reg(k, OFS_TABLE_ADDR), 0);
+                           apb_read(channel_reg(k, OFS_TABLE_DATA), data);
+                           if (data !== value)
+                               fail($sformatf("%s of 0x%08h to channel %0d is lost, word 0 reads 0x%08h: the first access after a reset is served normally (FMUX interface, section 5)",
+                                              what, value, k, data));
+                       end
+                    3: begin
+                           apb_read(REG_SF_PERIOD, data);
+                           if ((data & field_mask(REG_SF_PERIOD)) !== value)
+                               fail($sformatf("%s of 0x%08h is lost, SF_PERIOD reads 0x%08h: the first access after a reset is served normally (FMUX interface, section 5)",
+                                              what, value, data));
+                       end
+                    default: begin
+                           wait_load_done(what);
+                           repeat (8) @(negedge clk_cell);
+                           if (cell_ready !== '0)
+                               fail($sformatf("%s is lost, cell_ready %b with CTRL at 0: the first access after a reset is served normally (FMUX interface, section 5)",
+                                              what, cell_ready));
+                       end
+                endcase
+                if (ready_in_reset !== 1'b0)
+                    fail("apb_pready high during presetn: apb_pready is low while the APB logic is in reset (FMUX interface, section 5)");
+                count++;
+            end
+        note($sformatf("%0d accesses after presetn served", count));
+        direct_finish(32'd0);
+    endtask
+
+    // Strobe errors 16 to 27 cycles before a boundary, one slot phase each, while the next
+    // superframe's first P1 is complete and the FIFO full. Closer to the boundary the scheduler
+    // has already planned that P1's first sample.
+    task automatic run_error_reprime();
+        int                  rounds;
+        int                  offset;
+        int                  played;
+        int                  restart;
+        int                  threshold;
+        longint              nominal;
+        logic [CHANNELS-1:0] mask;
+        logic [31:0]         status;
+        rounds = SLOT_CYCLES;
+        void'($value$plusargs("rounds=%d", rounds));
+        mask = 1;
+        bring_up(600.0, 1'b1);
+        direct_channel(0, 1, 40, 16'h4000);
+        direct_load(2048 + 40 + 130, mask);
+        for (int s = 0; s < 2 * rounds + 3; s++)
+            direct_superframe(0, 1, 40, -1);
+        direct_expect(0, 0, 1 << 30);
+        direct_rule = "after a strobe error a channel primes only on a first P1 taken after the error (FMUX specification, section 7.1)";
+        direct_begin();
+        wait_primed(mask, "start");
+        start_superframe(rnd_range(0, 11), 1, 1'b0);
+        played = 0;
+        for (int round = 0; round < rounds; round++) begin
+            offset  = 16 + round % SLOT_CYCLES;
+            nominal = base_cycle + longint'(sf_period) * SLOT_CYCLES;
+            wait (samp_cycle >= nominal - offset - 30);
+            if (direct_ptr[0] != direct_sf_first[0][played + 1] + 1024 + 8)
+                fail($sformatf("bench: channel 0 has taken %0d words before the strobe error, expected %0d, up to the next P1 and 8 body samples",
+                               direct_ptr[0], direct_sf_first[0][played + 1] + 1024 + 8));
+            strobe_error_at(nominal - offset, base_frac, $sformatf("a strobe %0d cycles before the boundary", offset));
+
+            // The restart takes the first superframe whose first P1 came after the error. STATUS
+            // must not show the channel primed before that P1 and a full FIFO were taken.
+            restart = played + 1;
+            while (direct_sf_first[0][restart] < direct_ptr_strobe[0])
+                restart++;
+            threshold = direct_sf_first[0][restart] + 1024 + 8;
+            forever begin
+                int taken;
+                taken = direct_ptr[0];
+                read_status(status);
+                if (status[4] && taken < threshold)
+                    fail($sformatf("STATUS 0x%08h shows channel 0 primed %0d cycles after a strobe error %0d cycles before the boundary, with %0d of the 1032 words of the new P1 and a full FIFO taken: %s",
+                                   status, samp_cycle - strobe_cycle, offset,
+                                   taken > direct_sf_first[0][restart] ? taken - direct_sf_first[0][restart] : 0, direct_rule));
+                if (status[4] && status[3:2] != 2'd2)
+                    break;
+                if (samp_cycle > strobe_cycle + 200000)
+                    fail($sformatf("channel 0 never primed after the strobe error, STATUS 0x%08h", status));
+                samp_cycles(8);
+            end
+            direct_expect(0, restart, 1 << 30);
+            played = restart;
+            start_superframe(rnd_range(0, 11), 1, 1'b0);
+        end
+        wait_samples(2048 + 40 + 8);
+        direct_finish(32'd0);
+    endtask
+
+    // A P1 left out (channel 0) and a schedule longer than the superframe (channel 1). The others
+    // run in step.
+    task automatic run_plan_failure();
+        int period;
+        int cut_len;
+        period  = 2 * (2048 + 40) + 20;
+        cut_len = period - 2048 + 50;
+        bring_up(600.0, 1'b1);
+        direct_channel(0, 2, 40, 16'h5000);
+        direct_channel(1, 1, cut_len, 16'h6000);
+        for (int k = 2; k < CHANNELS; k++)
+            direct_channel(k, 2, 40, 16'h4000 + 16'(k) * 16'h0800);
+        direct_load(period, '1);
+
+        // Channel 0 fails its check at frame 1's P1 slot and rejoins on the next superframe.
+        // Channel 1 is cut at the boundary and sends noise through the next superframe.
+        direct_superframe(0, 2, 40, 1);
+        direct_superframe(0, 2, 40, -1);
+        direct_expect(0, 0, 2048 + 40);
+        direct_expect(0, 1, 1 << 30);
+        for (int s = 0; s < 2; s++)
+            direct_superframe(1, 1, cut_len, -1);
+        direct_expect(1, 0, 1 << 30);
+        direct_expect(1, PLAY_NOISE, 0);
+        for (int k = 2; k < CHANNELS; k++)
+            for (int s = 0; s < 2; s++) begin
+                direct_superframe(k, 2, 40, -1);
+                direct_expect(k, s, 1 << 30);
+            end
+        direct_noise_check = 1'b1;
+        direct_rule = "the sample planned before a failed P1 check or a cut schedule is still sent, and noise starts at the P1 slot or the boundary (FMUX specification, section 8.1)";
+        direct_begin();
+        wait_primed(bench_enable, "start");
+        start_superframe(rnd_range(0, 11), rnd_range(0, 1), 1'b0);
+        wait_samples(longint'(period) + 40);
+
+        // alignment errors of channels 0 and 1, and no underflow
+        direct_finish(32'h300);
+    endtask
+
+    // The strobe rises before rst_samp_n (round 0) or during it (round 1) and is still high when
+    // the reset ends. Channel 0 is enabled but never primed.
+    task automatic run_strobe_held();
+        logic [31:0] status;
+        real         rise_ns;
+        bring_up(600.0, 1'b1);
+        direct_channel(0, 1, 40, 16'h4000);
+        direct_load(200, 1);
+        idle_rule = ": a strobe already high when rst_samp_n ends is no rising edge (FMUX interface, section 3)";
+        for (int round = 0; round < 2; round++) begin
+            // The strobe falls about 1.5 us after the reset ends.
+            if (round == 0) begin
+                strobe_hold_ns = 2500.0;
+                sfn_strobe     = 1'b1;
+                strobe_cycle   = samp_cycle;
+                samp_cycles(40);
+                apb_expect(REG_ERROR, 32'h3, 32'h2, "early strobe before rst_samp_n");
+                #(rnd_range(0, 999) / 100.0);
+                rst_samp_n = 1'b0;
+                #(RESET_MIN_NS);
+            end else begin
+                rise_ns    = 200.0 + rnd_range(0, 9999) / 100.0;
+                rst_samp_n = 1'b0;
+                #(rise_ns);
+                strobe_hold_ns = RESET_MIN_NS - rise_ns + 1500.0;
+                sfn_strobe     = 1'b1;
+                strobe_cycle   = samp_cycle;
+                #(RESET_MIN_NS - rise_ns);
+            end
+            if (sfn_strobe !== 1'b1)
+                fail("bench: the strobe fell before the end of rst_samp_n");
+            rst_samp_n = 1'b1;
+            note($sformatf("rst_samp_n ends with sfn_strobe high (round %0d)", round));
+            wait (sfn_strobe === 1'b0);
+            samp_cycles(40);
+            read_status(status);
+            if (status[3:2] == 2'd2)
+                fail($sformatf("STATUS 0x%08h shows the scheduler running after rst_samp_n%s", status, idle_rule));
+            apb_expect(REG_ERROR, 32'h1, 32'h0, {"strobe error after rst_samp_n", idle_rule});
+            clear_errors(32'h2);
+
+            // The clk_samp shadows returned to 0. After a load the next rising edge is early.
+            apb_write(REG_CFG_LOAD, 1);
+            wait_load_done("after rst_samp_n");
+            strobe_before_primed($sformatf("rst_samp_n with the strobe high (round %0d)", round));
+        end
+        direct_finish(32'd0);
+    endtask
+
+    // =========================================================================
     // Main
     // =========================================================================
+
+    function automatic void split_list(string text, ref string items [$]);
+        int start;
+        items.delete();
+        start = 0;
+        for (int i = 0; i <= text.len(); i++)
+            if (i == text.len() || text.substr(i, i) == ",") begin
+                if (i > start)
+                    items.push_back(text.substr(start, i - 1));
+                start = i + 1;
+            end
+    endfunction
+
+    // Watchdog share of a port-level run; 0 for a run on case files
+    function automatic real port_budget_us(string name);
+        int rounds;
+        rounds = SLOT_CYCLES;
+        void'($value$plusargs("rounds=%d", rounds));
+        case (name)
+            "stale_body":    return 2000.0;
+            "apb_release":   return 500.0;
+            "error_reprime": return 2000.0 + 400.0 * rounds;
+            "plan_failure":  return 2000.0;
+            "strobe_held":   return 500.0;
+            default:         return 0.0;
+        endcase
+    endfunction
 
     task automatic start_clocks();
         real period;
@@ -3005,13 +3681,32 @@ module fmux_tb;
             noise_index[k]  = 0;
         end
         traffic_defaults();
-        if (!$value$plusargs("seed=%d", seed))
-            seed = 1;
+
+        // +test and +seed may list several runs, separated by commas. Only port-level runs, which
+        // need no case files, may follow the first.
+        begin
+            string text;
+            if (!$value$plusargs("test=%s", text))
+                text = test_name;
+            split_list(text, tests);
+            text = "1";
+            void'($value$plusargs("seed=%s", text));
+            test_seeds.delete();
+            begin
+                string items [$];
+                split_list(text, items);
+                foreach (items[i])
+                    test_seeds.push_back(items[i].atoi());
+            end
+            while (test_seeds.size() < tests.size())
+                test_seeds.push_back(test_seeds[test_seeds.size() - 1] + 1);
+        end
+        test_name = tests[0];
+        seed      = test_seeds[0];
         rng_state = 32'h9E3779B9 ^ (seed * 32'h01000193);
         if (rng_state == 0)
             rng_state = 1;
         start_clocks();
-        void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("verbose=%d", verbose));
         void'($value$plusargs("errors=%d", error_limit));
         if (!$value$plusargs("case=%s", case_name))
@@ -3022,23 +3717,48 @@ module fmux_tb;
         case_dir = {`FMUX_CASES, "/", case_name};
         note($sformatf("test %s, case %s, seed %0d", test_name, case_name, seed));
         load_case();
-        if (!$value$plusargs("watchdog_us=%f", watchdog_us))
-            watchdog_us = 2000.0 + 6.0 * sf_period * SLOT_CYCLES * samp_period_ns / 1000.0;
-        case (test_name)
-            "workload":   run_workload();
-            "mixed":      run_mixed();
-            "strobe":     run_strobe();
-            "reset_cell": run_reset_cell();
-            "reset_samp": run_reset_samp();
-            "reset_apb":  run_reset_apb();
-            "reset_all":  run_reset_all();
-            "table":      run_table();
-            "cfgchange":  run_cfgchange();
-            "bias":       run_bias();
-            "scan":       run_scan();
-            "disable":    run_disable();
-            default:      fail($sformatf("unknown test %s", test_name));
-        endcase
+        if (!$value$plusargs("watchdog_us=%f", watchdog_us)) begin
+            watchdog_us = port_budget_us(tests[0]);
+            if (watchdog_us == 0.0)
+                watchdog_us = 2000.0 + 6.0 * sf_period * SLOT_CYCLES * samp_period_ns / 1000.0;
+            for (int i = 1; i < tests.size(); i++)
+                watchdog_us += port_budget_us(tests[i]);
+        end
+        for (int i = 1; i < tests.size(); i++)
+            if (port_budget_us(tests[i]) == 0.0 || tests[0] == "scan")
+                fail($sformatf("test %s cannot follow %s in one run", tests[i], tests[i - 1]));
+
+        for (test_index = 0; test_index < tests.size(); test_index++) begin
+            if (test_index > 0) begin
+                bench_restart();
+                test_name = tests[test_index];
+                seed      = test_seeds[test_index];
+                rng_state = 32'h9E3779B9 ^ (seed * 32'h01000193);
+                if (rng_state == 0)
+                    rng_state = 1;
+                note($sformatf("test %s, seed %0d", test_name, seed));
+            end
+            case (test_name)
+                "workload":      run_workload();
+                "mixed":         run_mixed();
+                "strobe":        run_strobe();
+                "reset_cell":    run_reset_cell();
+                "reset_samp":    run_reset_samp();
+                "reset_apb":     run_reset_apb();
+                "reset_all":     run_reset_all();
+                "table":         run_table();
+                "cfgchange":     run_cfgchange();
+                "bias":          run_bias();
+                "scan":          run_scan();
+                "disable":       run_disable();
+                "stale_body":    run_stale_body();
+                "apb_release":   run_apb_release();
+                "error_reprime": run_error_reprime();
+                "plan_failure":  run_plan_failure();
+                "strobe_held":   run_strobe_held();
+                default:         fail($sformatf("unknown test %s", test_name));
+            endcase
+        end
     end
 
 endmodule
