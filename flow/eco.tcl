@@ -99,12 +99,14 @@ if {$eco_round == 1} {
     source flow/clock_balance.tcl
     source flow/clock_slew.tcl
 
-    # repair_design sizes its buffers on wire-load models here, so the
-    # smallest buffers are barred. Routed, a drive-1 buffer that it had put
-    # on a long net drove 0.35 pF in 1.6 ns.
-    set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+    # repair_design sizes its buffers on wire-load models here, so only the
+    # buffers of drive 4 and up are left to it. Routed, a drive-1 buffer that
+    # it had put on a long net drove 0.35 pF in 1.6 ns, and with drive 1 and
+    # 2 barred it took a delay cell.
+    set small_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+    set_dont_use $small_buffers
     repair_design -slew_margin 10 -cap_margin 10 -verbose
-    unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+    unset_dont_use $small_buffers
 }
 if {$eco_electrical} {
 
