@@ -351,8 +351,7 @@ A channel is out of step after reset, after enable, after a ring reset and
 after a strobe error. It sends 0, and accepts and discards its samples
 until a sample with ``ifft_smp_first`` arrives, which starts the
 superframe. A failed P1 check or a cut schedule also puts the channel out
-of step, but the channel then sends noise up to the next boundary instead
-of 0 (section 8.1).
+of step, but the channel then sends noise instead of 0 (section 8.1).
 
 A P1 sample with ``ifft_smp_first`` that a channel takes while it is out of
 step also empties the channel's sample FIFO, except a body sample already
