@@ -3499,44 +3499,86 @@ module fmux_tb;
         direct_finish(32'd0);
     endtask
 
-    // A P1 left out (channel 0) and a schedule longer than the superframe (channel 1). The others
-    // run in step.
+    // Three channels break the superframe plan in each round, and the roles move on by one channel
+    // a round. A P1 left out in frame 1 meets frame 0's P1, whose first flag fails the check. A P1
+    // left out in frame 0 of a one-frame schedule meets the last superframe's P1, which has the
+    // right flag but was sent already, and only the rule that a P1 is sent once can fail it. The
+    // third schedule is longer than the superframe, and at four channels the fourth runs in step.
     task automatic run_plan_failure();
-        int period;
-        int cut_len;
-        period  = 2 * (2048 + 40) + 20;
-        cut_len = period - 2048 + 50;
-        bring_up(600.0, 1'b1);
-        direct_channel(0, 2, 40, 16'h5000);
-        direct_channel(1, 1, cut_len, 16'h6000);
-        for (int k = 2; k < CHANNELS; k++)
-            direct_channel(k, 2, 40, 16'h4000 + 16'(k) * 16'h0800);
-        direct_load(period, '1);
+        int          period;
+        int          whole_len;
+        int          cut_len;
+        int          left_out;
+        int          replayed;
+        int          cut;
+        logic [31:0] errors;
+        period    = 2 * (2048 + 40) + 20;
+        whole_len = period - 2048;
+        cut_len   = period - 2048 + 50;
+        direct_rule = "a P1 check fails on a P1 already sent or with the wrong first flag, the sample planned before a failed check or a cut schedule is still sent, and noise starts at the P1 slot or the boundary (FMUX specification, section 8.1)";
+        for (int round = 0; round < CHANNELS; round++) begin
+            left_out = round;
+            replayed = (round + 1) % CHANNELS;
+            cut      = (round + 2) % CHANNELS;
+            errors   = (32'h100 << left_out) | (32'h100 << replayed) | (32'h100 << cut);
+            if (round > 0)
+                bench_restart();
+            note($sformatf("round %0d: channel %0d leaves out frame 1's P1, channel %0d the next superframe's P1, channel %0d is cut",
+                           round, left_out, replayed, cut));
+            bring_up(600.0, 1'b1);
+            for (int k = 0; k < CHANNELS; k++)
+                if (k == left_out)
+                    direct_channel(k, 2, 40, 16'h5000);
+                else if (k == replayed)
+                    direct_channel(k, 1, whole_len, 16'h5800);
+                else if (k == cut)
+                    direct_channel(k, 1, cut_len, 16'h6000);
+                else
+                    direct_channel(k, 2, 40, 16'h4000 + 16'(k) * 16'h0800);
+            direct_load(period, '1);
 
-        // Channel 0 fails its check at frame 1's P1 slot and rejoins on the next superframe.
-        // Channel 1 is cut at the boundary and sends noise through the next superframe.
-        direct_superframe(0, 2, 40, 1);
-        direct_superframe(0, 2, 40, -1);
-        direct_expect(0, 0, 2048 + 40);
-        direct_expect(0, 1, 1 << 30);
-        for (int s = 0; s < 2; s++)
-            direct_superframe(1, 1, cut_len, -1);
-        direct_expect(1, 0, 1 << 30);
-        direct_expect(1, PLAY_NOISE, 0);
-        for (int k = 2; k < CHANNELS; k++)
-            for (int s = 0; s < 2; s++) begin
-                direct_superframe(k, 2, 40, -1);
-                direct_expect(k, s, 1 << 30);
+            // frame 1's P1 missing, rejoin on the next superframe
+            direct_superframe(left_out, 2, 40, 1);
+            direct_superframe(left_out, 2, 40, -1);
+            direct_expect(left_out, 0, 2048 + 40);
+            direct_expect(left_out, 1, 1 << 30);
+
+            // The body fills the superframe. Its last sample is planned just before the check fails
+            // at the boundary, and the next superframe is all noise.
+            direct_superframe(replayed, 1, whole_len, -1);
+            direct_superframe(replayed, 1, whole_len, 0);
+            direct_superframe(replayed, 1, whole_len, -1);
+            direct_expect(replayed, 0, 1 << 30);
+            direct_expect(replayed, PLAY_NOISE, 0);
+
+            // cut at the boundary, noise through the next superframe
+            for (int s = 0; s < 2; s++)
+                direct_superframe(cut, 1, cut_len, -1);
+            direct_expect(cut, 0, 1 << 30);
+            direct_expect(cut, PLAY_NOISE, 0);
+
+            // channels in step
+            for (int k = 0; k < CHANNELS; k++)
+                if (k != left_out && k != replayed && k != cut)
+                    for (int s = 0; s < 2; s++) begin
+                        direct_superframe(k, 2, 40, -1);
+                        direct_expect(k, s, 1 << 30);
+                    end
+
+            direct_noise_check = 1'b1;
+            direct_begin();
+            wait_primed(bench_enable, $sformatf("round %0d", round));
+            start_superframe(rnd_range(0, 11), rnd_range(0, 1), 1'b0);
+            wait_samples(longint'(period) + 40);
+
+            // alignment errors of the three failing channels, and no underflow
+            if (round + 1 < CHANNELS) begin
+                if (error_count > 0)
+                    fail($sformatf("%0d data mismatches", error_count));
+                apb_expect(REG_ERROR, 32'hFFFF, errors, $sformatf("ERROR at the end of round %0d", round));
             end
-        direct_noise_check = 1'b1;
-        direct_rule = "the sample planned before a failed P1 check or a cut schedule is still sent, and noise starts at the P1 slot or the boundary (FMUX specification, section 8.1)";
-        direct_begin();
-        wait_primed(bench_enable, "start");
-        start_superframe(rnd_range(0, 11), rnd_range(0, 1), 1'b0);
-        wait_samples(longint'(period) + 40);
-
-        // alignment errors of channels 0 and 1, and no underflow
-        direct_finish(32'h300);
+        end
+        direct_finish(errors);
     endtask
 
     // The strobe rises before rst_samp_n (round 0) or during it (round 1) and is still high when
@@ -3613,7 +3655,7 @@ module fmux_tb;
             "stale_body":    return 2000.0;
             "apb_release":   return 500.0;
             "error_reprime": return 2000.0 + 400.0 * rounds;
-            "plan_failure":  return 2000.0;
+            "plan_failure":  return 1000.0 * CHANNELS;
             "strobe_held":   return 500.0;
             default:         return 0.0;
         endcase
