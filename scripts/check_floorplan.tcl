@@ -147,12 +147,13 @@ foreach inst $macros {
     }
 }
 
-# No row inside a halo, and no legalized cell either. A cell off the rows'
-# grid is still where the global placer left it and is not judged.
-set row_ys {}
+# No row inside a halo, and no legalized cell either. A cell that does not
+# stand on a row is still where the global placer or the repair left it and
+# is not judged, even where its y meets another row's.
+set row_spans {}
 foreach row [$block getRows] {
     set box [$row getBBox]
-    dict set row_ys [$box yMin] 1
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
     foreach macro $macros {
         set macro_box [$macro getBBox]
         if {[$box xMax] > [$macro_box xMin] - $halo && [$box xMin] < [$macro_box xMax] + $halo &&
@@ -163,10 +164,19 @@ foreach row [$block getRows] {
 }
 set intruders 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || ![dict exists $row_ys [[$inst getBBox] yMin]]} {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || ![dict exists $row_spans [[$inst getBBox] yMin]]} {
         continue
     }
     set box [$inst getBBox]
+    set on_row 0
+    foreach span [dict get $row_spans [$box yMin]] {
+        if {[$box xMin] >= [lindex $span 0] && [$box xMax] <= [lindex $span 1]} {
+            set on_row 1
+        }
+    }
+    if {!$on_row} {
+        continue
+    }
     foreach macro $macros {
         set macro_box [$macro getBBox]
         if {[$box xMax] > [$macro_box xMin] - $halo && [$box xMin] < [$macro_box xMax] + $halo &&
