@@ -306,19 +306,20 @@ fmux_CORNER.spef                   parasitics of each corner                no
 ================================== ======================================== ==========
 
 The build folder also holds the netlist with supplies (6_final_pg.v) and
-the DEF (6_final.def). The committed views of release 1.1 were built
-from run r14's final database (commit e8d29e1), and the release run r15
-rebuilt them from a clean checkout within signoff's tolerance. The
-abstract, the pin order and the constraints are those of release 1.0, and
-the timing models follow release 1.1's logic. Signoff's rebuilt check
-compares the committed views with each new build.
+the DEF (6_final.def). The committed views are built from run r18's final
+database (commit cd993ca), the layout of release 1.2's mended RTL, which
+has not yet had its release run. Release 1.1's views, from run r14 and
+rebuilt by its release run r15, are those of commit 9dfee36. The abstract,
+the pin order and the constraints are those of release 1.0, and the timing
+models follow the layout. Signoff's rebuilt check compares the committed
+views with each new build.
 
 The layout may hold Via1 to Via4 cuts of different nets at the minimum
 spacing of 220 nm, which is legal. An extraction in Magic with the kit's
 input rules merges such a pair into one contact and reports a short that
 the drawn layout does not hold, as it did on run r13.
 ``make lvs-via-merge`` compares each short of a signoff report with the
-drawn layout. The layout of runs r14 and r15 passes signoff's LVS.
+drawn layout. The layouts of runs r14, r15 and r18 pass signoff's LVS.
 
 Each timing model is written in a session with only its corner's libraries
 loaded, from the mode's constraints without their input drivers, which

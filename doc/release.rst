@@ -14,21 +14,53 @@ not released.
 Release 1.2, in preparation
 ===========================
 
-Release 1.2 adds the four-channel level fmux4 (FMUX specification, section
-14) beside fmux, which stays as released in release 1.1. It is not signed
-off, and no view of fmux4 is handed over yet.
+Release 1.2 mends five faults of release 1.1 in fmux's sample path,
+scheduler and APB logic, and adds the four-channel level fmux4 (FMUX
+specification, section 14). Neither level is released yet.
+
+The table below lists the functional changes against release 1.1. Software
+that polls STATUS or ERROR right after presetn, or that relies on
+apb_pready during presetn, should read the FMUX interface document,
+section 5.
+
+=============================== ==================================================
+Item                            Release 1.2
+=============================== ==================================================
+Superframe start                a first P1 taken while the channel is off or out
+                                of step empties its sample FIFO, except a body
+                                sample already planned (specification, 7.1)
+Priming                         only by a first P1 taken after the strobe error,
+                                disable or ring reset (specification, 7.1, 8.2)
+P1 check failed or schedule cut the planned body sample is still sent, ERROR gets
+                                the alignment bit only (specification, 8.1)
+SFN strobe after rst_samp_n     a strobe already high is no edge (interface, 3)
+APB after presetn               apb_pready low in reset; an access starting at
+                                the first pclk edge after presetn is served with
+                                one wait state, one held across presetn ends
+                                after it without effect; STATUS and ERROR
+                                synchronizers run through presetn (interface, 5)
+=============================== ==================================================
+
+The state of each level is given below.
 
 ========================= ==================================================
 Item                      State
 ========================= ==================================================
-fmux                      release 1.1, unchanged; databases to 5_2_fill.odb
-                          with run r15's checksums (run r16)
+fmux RTL                  commit 21175c0; five new bench runs fail on
+                          release 1.1's RTL and pass on it
+fmux layout               run r18 (flow of 8d0170b), final layout and GDS;
+                          signoff with --release on that build: 31
+                          checks passed, faults passed in a run of its own
+fmux views and record     timing models and runs/signoff.csv of run r18;
+                          abstract, pin order and constraints unchanged
+fmux release run          not yet made
 fmux4 level and outline   rtl/levels/fmux4.v, die 2752.80 x 2063.88 um,
                           37 scan chains
-fmux4 sources             signoff's lock, design, bench, coverage and mutant
-                          checks pass; conformance 39 of 39 facts
-fmux4 layout              routed with 0 violations in run r16; ECO, final
-                          layout and signoff's whole run not yet done
+fmux4 sources             signoff's lock, design and bench checks pass on the
+                          mended RTL; conformance 39 of 39 facts
+fmux4 layout              routed with 0 violations in run r16 on the RTL
+                          before the mends; ECO, final layout and signoff's
+                          whole run not yet done
 Findings                  design review, sections 7 and 8
 ========================= ==================================================
 

@@ -446,8 +446,7 @@ A body sample is due in the clk_samp cycle before the ``up_valid`` pulse
 that carries it. One that is due while the FIFO is empty is sent as 0 and
 sets the channel's underflow error. Nothing is taken from the FIFO in that
 slot, so a body sample that arrives after its slot was sent as 0 goes out
-in the next body slot, and every later body sample of the channel is one
-slot late, in later frames too, until the channel goes out of step. A P1
+in the next body slot, and the rest of the frame body is one slot late. A P1
 sample that is due before it is written is sent as 0 and sets the same
 flag. A P1 sample is due when the shared arithmetic unit takes its request,
 11 to 20 cycles before it leaves. Once a new P1 symbol starts to be

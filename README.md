@@ -7,53 +7,56 @@ symbol from the IFFT's samples, fills FEF parts with noise, and sends one
 complex sample per channel every 12 cycles of the 109.714 MHz sample clock,
 in step with the SFN strobe. It has three channels and six SRAM macros, and
 is timed in three modes (func, shift, capture). Release 1.1, whose carrier
-mapper follows the DVB-T2 pilot and P1 rules, is signed off: run r15, one
-uninterrupted `make release` of commit 9dfee36 from a clean checkout, ended
-SIGNOFF PASS in every mode and corner (FMUX release notes, release 1.1).
-Release 1.0 (commit 5f62f1b, run r12) stays buildable from its commit.
-Release 1.2, in preparation, adds the four-channel level `fmux4` with
-eight SRAM macros on an outline of its own. It is not yet signed off
-(section Status below).
+mapper follows the DVB-T2 pilot and P1 rules, is the signed-off release:
+run r15, one uninterrupted `make release` of commit 9dfee36 from a clean
+checkout, ended SIGNOFF PASS in every mode and corner (FMUX release notes,
+release 1.1). Release 1.0 (commit 5f62f1b, run r12) stays buildable from
+its commit. Release 1.2, in preparation, mends five faults of release 1.1
+seen at the ports (sample path, scheduler and APB) and adds the
+four-channel level `fmux4` with eight SRAM macros on an outline of its own.
+fmux's mended RTL has a new layout, run r18, which passed every check of signoff's run with `--release` on the development build, one of them in a second run; its
+release run and fmux4's layout are still to come (section Status below).
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The picture is the routed design of run r15.
+The picture is the routed design of run r18.
 
 ## Targets and results
 
 The table compares the specification's targets with fmux's figures of run
-r15 (`make release` of commit 9dfee36 from a clean checkout), as signoff
-measured them with parasitics extracted from the final layout, unless the
-table names the project's own script. Release 1.0's figures (run r12) are
-in its release note.
+r18, the layout of the mended RTL (flow of commit 8d0170b, development
+build), as signoff measured them with parasitics extracted from the final
+layout in its run with `--release` on that build, unless the table names
+the project's own script. Release 1.1's figures (run r15) are in its
+release note.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| clk_samp and clk_cell setup, func and capture | 9.1146 and 10.0 ns periods | +0.869 ns WNS slow, +3.22 typical, +3.43 fast | r15 | 9dfee36 |
-| Setup, shift (tclk 40 ns) | 40 ns | +3.39 ns WNS slow, +3.91 typical, +4.02 fast | r15 | 9dfee36 |
-| Hold, func and capture | 50 ps uncertainty | +0.048 ns fast, +0.097 typical, +0.176 slow | r15 | 9dfee36 |
-| Hold, shift | 50 ps uncertainty | +0.048 ns fast, +0.097 typical, +0.176 slow | r15 | 9dfee36 |
-| Slew and capacitance | Liberty's and the SDC's limits | every pin within its limit, every mode and corner (electrical, 28 of 28 items) | r15 | 9dfee36 |
-| Clock insertion (clock report script) | at most 3.5 ns | 2.920 ns worst sink (tclk in shift), clk_samp 2.901 ns in func, slow corner | r15 | 9dfee36 |
-| Skew in each fast domain (clock report script) | at most 0.6 ns | clk_samp 0.449 ns, clk_cell 0.314 ns, slow corner, func and capture | r15 | 9dfee36 |
-| Scan chains | at most 300 flops | 28 chains: 3 capture enables, then 281 to 296 | r15 | 9dfee36 |
-| SFN strobe to first P1 sample | at most 12 cycles | 4 cycles | r15 | 9dfee36 |
-| Sample interval after the first superframe | 12 and 12 cycles | 12 and 12 | r15 | 9dfee36 |
-| Outline | 4:3, die at most 4,440,000 um2 | die 2409.12 x 1806.84 um (4,352,894 um2), core 2328.48 x 1746.36 um, release 1.0's | r15 | 9dfee36 |
-| Utilization | 52% | 50.5% at the floorplan, 53.81% final (layout check, 2 points allowed) | r15 | 9dfee36 |
-| Routing layers | Metal1 to TopMetal1, TopMetal2 power | routed so, 0 router violations, routing and antenna checks pass | r15 | 9dfee36 |
-| LVS | clean | clean | r15 | 9dfee36 |
-| DRC | clean | 0 violations with the kit's whole deck (862 rules), macros as black boxes, density not checked | r15 | 9dfee36 |
-| Clock-pin slew, typical corner | at most 150 ps | 78.3 ps worst pin | r15 | 9dfee36 |
-| Static IR drop | at most 3% per rail | 0.033% (0.40 mV) on VDD, 0.046% (0.55 mV) on VSS at 55.5 mW, func, bench workload | r15 | 9dfee36 |
-| Static IR drop, shift and capture (power-modes script) | at most 3% per rail | shift 0.055% on VDD, 0.050% on VSS at 29.2 mW; capture 0.090% on VDD, 0.217% on VSS at 103.0 mW; stated activity | r15 | 9dfee36 |
-| Cell count | about 31,000 (estimate) | 46,500 cells in the synthesized netlist, 44,194 of them logic once the floorplan removes ABC's 2,304 buffers, at CHANNELS = 3 | r15 | 9dfee36 |
-| Spare cells | about 1% of the cells | 55 groups, 440 cells, 165 ties (layout check) | r15 | 9dfee36 |
-| Bench coverage | 90% of lines and branches | 98.4% and 98.95% | r15 | 9dfee36 |
-| Mutants caught | 85% of 30, and 70% of 20 in control | 93.3% and 100% (survivors 15 and 22 caught by the idle check) | r15 | 9dfee36 |
+| clk_samp and clk_cell setup, func and capture | 9.1146 and 10.0 ns periods | +0.319 ns WNS slow, +2.98 typical, +3.26 fast | r18 | 8d0170b |
+| Setup, shift (tclk 40 ns) | 40 ns | +3.27 ns WNS slow, +3.92 typical, +4.02 fast | r18 | 8d0170b |
+| Hold, func and capture | 50 ps uncertainty | +0.051 ns fast, +0.111 typical, +0.186 slow | r18 | 8d0170b |
+| Hold, shift | 50 ps uncertainty | +0.047 ns fast, +0.074 typical, +0.132 slow | r18 | 8d0170b |
+| Slew and capacitance | Liberty's and the SDC's limits | every pin within its limit, every mode and corner (electrical, 28 of 28 items) | r18 | 8d0170b |
+| Clock insertion (clock report script) | at most 3.5 ns | 2.732 ns worst sink (tclk in shift), clk_samp 2.695 ns in func, slow corner | r18 | 8d0170b |
+| Skew in each fast domain (clock report script) | at most 0.6 ns | clk_samp 0.256 ns, clk_cell 0.305 ns, slow corner, func and capture | r18 | 8d0170b |
+| Scan chains | at most 300 flops | 28 chains: 3 capture enables, then 281 to 296 | r18 | 8d0170b |
+| SFN strobe to first P1 sample | at most 12 cycles | 4 cycles | r18 | 8d0170b |
+| Sample interval after the first superframe | 12 and 12 cycles | 12 and 12 | r18 | 8d0170b |
+| Outline | 4:3, die at most 4,440,000 um2 | die 2409.12 x 1806.84 um (4,352,894 um2), core 2328.48 x 1746.36 um, release 1.0's | r18 | 8d0170b |
+| Utilization | 52% | 53.71% final (layout check, 2 points allowed) | r18 | 8d0170b |
+| Routing layers | Metal1 to TopMetal1, TopMetal2 power | routed so, 0 router violations, routing and antenna checks pass | r18 | 8d0170b |
+| LVS | clean | clean | r18 | 8d0170b |
+| DRC | clean | 0 violations with the kit's whole deck (862 rules), macros as black boxes, density not checked | r18 | 8d0170b |
+| Clock-pin slew, typical corner | at most 150 ps | 103.7 ps worst pin | r18 | 8d0170b |
+| Static IR drop | at most 3% per rail | 0.033% (0.40 mV) on VDD, 0.047% (0.56 mV) on VSS at 53.3 mW, func, bench workload | r18 | 8d0170b |
+| Static IR drop, shift and capture (power-modes script) | at most 3% per rail | shift 0.036% on VDD, 0.032% on VSS at 28.6 mW; capture 0.133% on VDD, 0.121% on VSS at 101.0 mW; stated activity | r18 | 8d0170b |
+| Cell count | about 31,000 (estimate) | 46,513 cells in the synthesized netlist (signoff's count), at CHANNELS = 3 | r18 | 8d0170b |
+| Spare cells | about 1% of the cells | 55 groups, 440 cells (layout check) | r18 | 8d0170b |
+| Bench coverage | 90% of lines and branches | 98.63% and 99.12% | - | 3e91b81 |
+| Mutants caught | 85% of 30, and 70% of 20 in control | 93.3% and 100% (survivors 15 and 22 caught by the idle check) | - | 7fccd51 |
 | DVB-T2 conformance (own test) | the standard's pilot and P1 rules | 32 of 32 facts on the model and the RTL | - | 63dc4a9 |
 
-The skew figure of signoff's clocks check (0.96 ns in r15) is the largest
+The skew figure of signoff's clocks check (0.766 ns in r18) is the largest
 spread of mean clock arrivals over all registers, which lies in shift mode
 between the pclk and clk_samp domains on tclk. The skew limit applies within
 each fast domain, where the project's clock report measures it (FMUX
@@ -141,42 +144,59 @@ far are listed below, each with the stage that measured it (run record r16).
 | Setup | met | +0.07 ns at global route after repair; +0.25 ns (func) and +3.22 ns (shift) on the routed extractions | global route, ECO |
 | Hold | met | repaired to +0.05 ns in each ECO round; not yet judged by signoff | ECO |
 | Routing | clean | 0 router violations, 0 antenna violations | detailed route |
-| Bench at four channels | every test, interval 12 and 12, SFN latency at most 12 | 12 of 12 runs, 12 and 12, 4 cycles; 98.39% lines, 98.95% branches | signoff bench, coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30) and 95% (19 of 20) | signoff mutants |
+| Bench at four channels | every test, interval 12 and 12, SFN latency at most 12 | 12 of 12 runs, 12 and 12, 4 cycles; 98.63% lines, 99.12% branches, on the mended RTL and bench of commit 7fccd51 | signoff bench, coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30) and 95% (19 of 20), commit 7fccd51 | signoff mutants |
 | DVB-T2 conformance | the standard's pilot and P1 rules | 39 of 39 facts on the RTL, the fourth channel included | conformance |
 
 Not yet run on fmux4: the last ECO round and the ECO's closing check, the
-final database and GDS,
-signoff's whole run, the project's checks on the final layout, the
-hand-off views, power and IR drop, and the release run. fmux's databases
-of this commit have run r15's checksums from synthesis to 5_2_fill.odb,
-the input of detailed routing. The later stages' scripts differ from r15's
-only where fmux4's ECO needed a guard that fmux's layout does not reach.
+final database and GDS, signoff's whole run, the project's checks on the
+final layout, the hand-off views, power and IR drop, and the release run.
+Run r16 laid out the RTL of commit 3b2c274, before fmux's mends. The
+derivative's top is written again from the mended rtl/fmux.v, whose
+parameters are unchanged, and signoff's lock, design, bench, coverage and
+mutant checks pass at four channels on the mended RTL, the five new runs
+included (figures above). The other figures are r16's.
 
 ### fmux
 
-Release 1.1 is signed off. Run r15 is `make release` on a clean clone of
-commit 9dfee36, started once and not touched: every stage, the project's
-checks, signoff with `--release` (SIGNOFF PASS, lock included), signoff's
-whole DRC deck (862 rules, 0 violations), the worst paths, power in shift
-and capture, and the `--record` run after the release run
-(run record r15). Its databases are byte for byte those of run r14, from
-which the committed timing models and runs/signoff.csv were taken.
+The RTL of commit 21175c0 mends five faults of release 1.1 that input
+allowed by the documents shows at the ports. Body samples taken before a
+second superframe start were sent as the new superframe's body, an APB
+access that started in the first pclk cycle after presetn was not served,
+a channel could prime on a P1 held from before a strobe error, a failed P1
+check or a cut schedule also lost the body sample planned before it, and a
+strobe high across the end of rst_samp_n started the scheduler. The
+resulting behaviour is stated in the FMUX specification (sections 7.1, 8.1
+and 8.2) and the FMUX interface document (sections 3 and 5). Five bench
+runs (stale_body, apb_release, error_reprime, plan_failure, strobe_held)
+fail on release 1.1's RTL and pass on the mended RTL, at both levels.
 
-Release 1.1 changes the carrier mapper only, the RTL freeze having been
-lifted for that change (FMUX specification, section 13): the reference
-sequence, the P1 scrambler and encoder starts, the P2 reserved carriers and
+The mended RTL was laid out again from synthesis in the development build
+(run record r17). Run r17 ran release 1.1's flow and missed the clock limits
+once routed, because the clk_samp controller's branch came out late at
+global route and the leaf balance padded the tree up to it. Run r18, with
+that balance and the first ECO round's buffer choice mended (commits 5c211d5
+and 8d0170b), reached the final layout. Signoff's run with `--release` on
+that build passed 31 checks, lock, rebuilt and record included, and failed
+faults only, because the run had been started as `make BUILD_DIR=...
+signoff` and the build folder leaked into the fault copies' own make; faults
+then passed in a run of its own (2 of 2). The project's checks on the final
+layout passed, and so did signoff's whole DRC deck (862 rules, 0
+violations). The figures in the table above are r18's. The release run
+itself, one uninterrupted `make release` from a clean checkout with the
+views and record of r18 committed, has not been made, so release 1.1 stays
+the signed-off release.
+
+Release 1.1 changed the carrier mapper only: the reference sequence, the
+P1 scrambler and encoder starts, the P2 reserved carriers and
 extended-carrier band, the K_EXT offsets and the order of the scattered and
-continual pilots follow the DVB-T2 standard, as the specification's section
-4.6 sets out. The standard's clause text was not available here, so the
-rules follow a public implementation of it and its tabulated cell counts.
-`make conformance` now checks 38 recorded facts on the model and 39 on the
+continual pilots follow the DVB-T2 standard (FMUX specification, section
+4.6). The standard's clause text was not available here, so the rules
+follow a public implementation of it and its tabulated cell counts.
+`make conformance` checks 38 recorded facts on the model and 39 on the
 RTL, and `make test-conformance-1.0` shows release 1.0's RTL missing 32 of
-them (26 of the 32 facts of release 1.1's test). The
-outline, macro places and pin spans are release 1.0's, and 55 groups of
-spare cells stand on a grid for metal-only changes. The abstract, the pin
-order and the constraint views are unchanged; the nine timing models are
-new.
+them. The outline, macro places and pin spans are release 1.0's, and 55
+groups of spare cells stand on a grid for metal-only changes.
 
 ### Open items
 
@@ -199,7 +219,14 @@ The items below are open at one or both levels.
   from internal nets. Signoff's bench may not reach inside the design, so
   no bench assertion can. fmux4 also keeps survivors 18 (a lost reset on a
   P1 buffer read register of channel 3) and 92 (an always-true term of
-  channel 3's mapper clock gate enable) without a better test yet.
+  channel 3's mapper clock gate enable) without a better test yet. A
+  survivor of the mended RTL in channel 1's P1 builder (a replayed P1 kept
+  as not sent) is caught since the plan_failure run gives every channel
+  every role (commit 7fccd51).
+- The floorplan check judged a buffer that the placement repair had left
+  in a macro halo, away from any row, as a legalized cell, because its y
+  met another row's. It now judges only cells that stand on a row, and the
+  legalized placement of run r18 passes it.
 - The placement repair keeps its 1.1 ns setup margin at both levels. r15's
   losses from placement to global route derive 1.25 ns (FMUX constraints
   and timing exceptions, section 7), which takes effect when both levels
