@@ -6,17 +6,17 @@
 FMUX release notes
 ============================
 
-Release 1.1 is the signed-off release, run r15 of commit 9dfee36. Release
-1.0, run r12 at commit bfbfe0f, stays buildable from commit 5f62f1b. Its
-note follows the one of release 1.1. Release 1.2 is in preparation and is
-not released.
+Release 1.2 of fmux is the signed-off release, run r19 of commit ace8cb9.
+Release 1.1, run r15 of commit 9dfee36, and release 1.0, run r12 at commit
+bfbfe0f, stay buildable from commits 9dfee36 and 5f62f1b. Their notes
+follow. fmux4, added in release 1.2, is not signed off.
 
-Release 1.2, in preparation
-===========================
+Release 1.2
+===========
 
 Release 1.2 mends five faults of release 1.1 in fmux's sample path,
 scheduler and APB logic, and adds the four-channel level fmux4 (FMUX
-specification, section 14). Neither level is released yet.
+specification, section 14). fmux is signed off; fmux4 is not.
 
 The table below lists the functional changes against release 1.1. Software
 that polls STATUS or ERROR right after presetn, or that relies on
@@ -48,12 +48,15 @@ Item                      State
 ========================= ==================================================
 fmux RTL                  commit 21175c0; five new bench runs fail on
                           release 1.1's RTL and pass on it
-fmux layout               run r18 (flow of 8d0170b), final layout and GDS;
-                          signoff with --release on that build: 31
-                          checks passed, faults passed in a run of its own
+fmux layout               run r18 (flow of 8d0170b), final layout and GDS
 fmux views and record     timing models and runs/signoff.csv of run r18;
                           abstract, pin order and constraints unchanged
-fmux release run          not yet made
+fmux release run          r19, one uninterrupted make release of commit
+                          ace8cb9 from a clean clone, the same databases
+                          as r18; SIGNOFF PASS fmux: 32 passed, lock
+                          included; not applicable: frozen, levels;
+                          whole DRC deck 862 rules, 0 violations; run
+                          record r19
 fmux4 level and outline   rtl/levels/fmux4.v, die 2752.80 x 2063.88 um,
                           37 scan chains
 fmux4 sources             signoff's lock, design and bench checks pass on the

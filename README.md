@@ -6,28 +6,29 @@ OFDM carriers with their pilots, passes them to the IFFT, builds the P1
 symbol from the IFFT's samples, fills FEF parts with noise, and sends one
 complex sample per channel every 12 cycles of the 109.714 MHz sample clock,
 in step with the SFN strobe. It has three channels and six SRAM macros, and
-is timed in three modes (func, shift, capture). Release 1.1, whose carrier
-mapper follows the DVB-T2 pilot and P1 rules, is the signed-off release:
-run r15, one uninterrupted `make release` of commit 9dfee36 from a clean
-checkout, ended SIGNOFF PASS in every mode and corner (FMUX release notes,
-release 1.1). Release 1.0 (commit 5f62f1b, run r12) stays buildable from
-its commit. Release 1.2, in preparation, mends five faults of release 1.1
-seen at the ports (sample path, scheduler and APB) and adds the
-four-channel level `fmux4` with eight SRAM macros on an outline of its own.
-fmux's mended RTL has a new layout, run r18, which passed every check of signoff's run with `--release` on the development build, one of them in a second run; its
-release run and fmux4's layout are still to come (section Status below).
+is timed in three modes (func, shift, capture). Release 1.2 of fmux, which
+mends five faults of release 1.1 seen at the ports (sample path, scheduler
+and APB), is the signed-off release: run r19, one uninterrupted
+`make release` of commit ace8cb9 from a clean checkout, ended SIGNOFF PASS
+in every mode and corner, lock included (FMUX release notes, release 1.2).
+Release 1.1 (commit 9dfee36, run r15) and release 1.0 (commit 5f62f1b, run
+r12) stay buildable from their commits. Release 1.2 also adds the
+four-channel level `fmux4` with eight SRAM macros on an outline of its own,
+which is not signed off (section Status below).
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed design of run r18.
+The picture is the routed design of run r18, whose databases run r19
+built again with the same checksums.
 
 ## Targets and results
 
 The table compares the specification's targets with fmux's figures of run
 r18, the layout of the mended RTL (flow of commit 8d0170b, development
 build), as signoff measured them with parasitics extracted from the final
-layout in its run with `--release` on that build, unless the table names
-the project's own script. Release 1.1's figures (run r15) are in its
+layout, unless the table names the project's own script. The release run
+r19 (commit ace8cb9) rebuilt every database of r18 with the same checksum
+and gave the same figures (run record r19). Release 1.1's figures (run r15) are in its
 release note.
 
 | Target | Specification | Measured | Run | Commit |
@@ -177,15 +178,14 @@ once routed, because the clk_samp controller's branch came out late at
 global route and the leaf balance padded the tree up to it. Run r18, with
 that balance and the first ECO round's buffer choice mended (commits 5c211d5
 and 8d0170b), reached the final layout. Signoff's run with `--release` on
-that build passed 31 checks, lock, rebuilt and record included, and failed
-faults only, because the run had been started as `make BUILD_DIR=...
-signoff` and the build folder leaked into the fault copies' own make; faults
-then passed in a run of its own (2 of 2). The project's checks on the final
-layout passed, and so did signoff's whole DRC deck (862 rules, 0
-violations). The figures in the table above are r18's. The release run
-itself, one uninterrupted `make release` from a clean checkout with the
-views and record of r18 committed, has not been made, so release 1.1 stays
-the signed-off release.
+that build passed 31 checks and failed faults only, because the build
+folder given on make's command line leaked into the fault copies' own make
+(run record r17). The release run r19, one uninterrupted `make release` of
+commit ace8cb9 from a clean checkout, rebuilt r18's databases with the
+same checksums and ended SIGNOFF PASS (32 passed, lock, rebuilt, faults
+and record included), with the whole DRC deck (862 rules, 0 violations)
+and the project's checks on the final layout passing (run record r19).
+Release 1.2 of fmux is signed off at that run and commit.
 
 Release 1.1 changed the carrier mapper only: the reference sequence, the
 P1 scrambler and encoder starts, the P2 reserved carriers and
